@@ -22,17 +22,17 @@ macros.
 
 The fixed dimensions are listed below.
 
-=========================  =========  =====================================
-Item                       Value      Note
-=========================  =========  =====================================
-Views                      16         cyclic view index 0 to 15
-Lanes                      3          lane 0 red, lane 1 green, lane 2 blue
-Panel                      1920 x 720 panel pixels x, y
-View image                 480 x 180  one view pixel covers 4 x 4 panel pixels
-Taps per subpixel (TAPS)   4          parameter, 3 to 5 accepted
-Core clock                 117.5 MHz  8.51 ns
-Register clock             58.75 MHz  17.02 ns, asynchronous to the core
-=========================  =========  =====================================
+=========================  ==========  ========================================
+Item                       Value       Note
+=========================  ==========  ========================================
+Views                      16          cyclic view index 0 to 15
+Lanes                      3           lane 0 red, lane 1 green, lane 2 blue
+Panel                      1920 x 720  panel pixels x, y
+View image                 480 x 180   one view pixel covers 4 x 4 panel pixels
+Taps per subpixel (TAPS)   4           parameter, 3 to 5 accepted
+Core clock                 117.5 MHz   8.51 ns
+Register clock             58.75 MHz   17.02 ns, asynchronous to the core
+=========================  ==========  ========================================
 
 2 Pixel function
 ================
@@ -49,9 +49,9 @@ view index is V = L[23:20] and the fraction is F = L[19:14], an unsigned
 6-bit value that stands for F/64 of a view step.
 
 Each lane evaluates the coordinate incrementally. A line base starts at
-U0 + c * KX at the start of a frame and grows by KY at each line start. A pixel
-accumulator is loaded from the line base at each line start and grows by
-3 * KX with each pixel. All sums are modulo 2^24.
+U0 + c * KX at the start of a frame and grows by KY at each line start after
+the first. A pixel accumulator is loaded from the line base at each line start
+and grows by 3 * KX with each pixel. All sums are modulo 2^24.
 
 2.2 Taps
 --------
@@ -108,13 +108,13 @@ bits 7:0.
 
 A core reset loads the active settings below. They show view 0 alone.
 
-===========================  ======================================
-Setting                      Default
-===========================  ======================================
-KX, KY, U0                   0
-A(k, j), tap O(k) = 0, j = 0  128
-every other A(k, j)          0
-===========================  ======================================
+=============================  ======================================
+Setting                        Default
+=============================  ======================================
+KX, KY, U0                     0
+A(k, j), tap O(k) = 0, j = 0   128
+every other A(k, j)            0
+=============================  ======================================
 
 3 View memory
 =============
@@ -152,7 +152,10 @@ the latency, when any of these holds:
 
 The writer keeps its own count of line, word and beat (wl, wa, wb). After a
 core reset or a framing error it discards beats until a beat with tile_sof,
-which is stored as line 0, word 0, beat 0 (section 3.6). Each accepted beat
+which is stored as line 0, word 0, beat 0 (section 3.6). Storing that beat is
+a resynchronization. A tile_sof on beat (0, 0, 0) of the writer's own count is
+not one, and the beats discarded before the first tile_sof after a core reset
+do not set STATUS.FRAMING. Each accepted beat
 advances the count: beat 0 to 2, then word 0 to 479, then line 0 to 179, and
 after line 179 line 0 of the next frame.
 
@@ -209,10 +212,10 @@ whole view line completed.
 4.1 Normal order
 ----------------
 
-A frame starts with tcon_frame. Each line, the first included, starts with
-tcon_line and holds up to 1920 tcon_pixel strobes. At most one strobe is high
-in a cycle. The minimum gaps are given below, counted from the cycle of the
-first strobe to the cycle of the second.
+A frame starts with tcon_frame and holds 720 lines. Each line, the first
+included, starts with tcon_line and holds 1920 tcon_pixel strobes. At most one
+strobe is high in a cycle. The minimum gaps are given below, counted from the
+cycle of the first strobe to the cycle of the second.
 
 =================================  ===========  ==========================
 From                               To           Minimum
@@ -242,8 +245,8 @@ tcon_pixel before the first tcon_line of a frame,     ignored, no output pixel
 or before the first tcon_frame after reset
 tcon_line before the first tcon_frame after reset,    ignored
 or fewer than 4 cycles after tcon_frame
-tcon_frame fewer than 4 cycles after a pixel          frame starts; the settings copy waits for the
-                                                      next tcon_frame that keeps the gap
+tcon_frame fewer than 4 cycles after the last         frame starts; the settings copy waits for the
+accepted pixel                                        next tcon_frame that keeps the gap
 Short line (tcon_line or tcon_frame after fewer       next line or frame starts normally
 than 1920 pixels)
 Long line (pixel 1920 or later)                       output pixel with zero samples, UNDERRUN set
@@ -253,6 +256,9 @@ Long frame (line 720 or later)                        its pixels have zero sampl
 
 A short line on a last panel line of a view line leaves words unread. They
 count as released once the reader moves to the next view line.
+
+A core reset in mid-frame leaves no frame open, so the lines and pixels up to
+the next tcon_frame are ignored and set STATUS.STROBE.
 
 5 Settings
 ==========
@@ -265,7 +271,8 @@ s_axi_aclk domain. The staged registers have no reset. Writing 1 to
 CTRL.COMMIT raises a request, which crosses to clk through a two-stage
 synchronizer. The core copies every staged value into the active registers of
 all three lanes at the first accepted tcon_frame that keeps the 4-cycle gap
-and at which the synchronized request is high. It then raises an acknowledge,
+and at which the synchronized request is high, so the frame that this
+tcon_frame starts uses the new settings. It then raises an acknowledge,
 which it holds until the request falls. The request falls when the
 synchronized acknowledge is seen high.
 
@@ -299,22 +306,29 @@ set.
 The registers are 32 bits wide at word addresses. Address bits 1:0 are
 ignored. Bits not listed read as zero.
 
-==========  ===========  ======  ======================================  ==============
-Address     Name         Access  Fields                                  Reset
-==========  ===========  ======  ======================================  ==============
-0x00        CTRL         W       0 COMMIT                                reads 0
-0x04        STATUS       R/W1C   0 UNDERRUN, 1 STROBE, 2 FRAMING,        0
-                                 3 CORE_RESET, 8 PENDING (R),
-                                 9 STAGED (R)
-0x08        KX           RW      23:0                                    none
-0x0C        KY           RW      23:0                                    none
-0x10        U0           RW      23:0                                    none
-0x14        INFO         R       3:0 TAPS, 11:8 view count minus 1       TAPS, 15
-0x40+16k+4j COEF(k, j)   RW      9:0 A(k, j), two's complement           none
-==========  ===========  ======  ======================================  ==============
+============  ===========  ======  ======================================  ==============
+Address       Name         Access  Fields                                  Reset
+============  ===========  ======  ======================================  ==============
+0x00          CTRL         W       0 COMMIT                                reads 0
+0x04          STATUS       R/W1C   0 UNDERRUN, 1 STROBE, 2 FRAMING,        0
+                                   3 CORE_RESET, 8 PENDING (R),
+                                   9 STAGED (R)
+0x08          KX           RW      23:0                                    none
+0x0C          KY           RW      23:0                                    none
+0x10          U0           RW      23:0                                    none
+0x14          INFO         R       3:0 TAPS, 11:8 view count minus 1       TAPS, 15
+0x40+16k+4j   COEF(k, j)   RW      9:0 A(k, j), two's complement           none
+============  ===========  ======  ======================================  ==============
 
 COEF exists for k = 0 to TAPS-2 and j = 0 to 3. A read of COEF returns bits
-9:0 with the upper bits zero. A write honours the byte strobes.
+9:0 with the upper bits zero.
+
+Every write honours the byte strobes. A byte lane whose strobe is low keeps its
+bits, and COMMIT or a STATUS clear acts only when its byte lane is strobed. A
+CTRL write without COMMIT returns OKAY and does nothing while PENDING is clear.
+For STAGED, a staged register counts as written when one write strobes all of
+its implemented byte lanes (lanes 0 to 2 for KX, KY and U0, lanes 0 and 1 for
+COEF).
 
 Any other address, and a write to INFO, returns SLVERR, and a read of it
 returns zero data. A write to STATUS returns OKAY at all times.
@@ -356,6 +370,9 @@ Reset low to logic in reset                            at most 4
 Reset high to logic out of reset                       at most 4
 =====================================================  =====================
 
+The cycles are counted from the first edge at which the reset input is low or
+high. The synchronizer's first stage can miss that edge, which adds one cycle.
+
 Strobes, beats and AXI requests before the logic leaves reset are not seen.
 A transfer in progress when a port closes is dropped by both sides.
 
@@ -379,7 +396,11 @@ Reset                  Effect
 rst_n alone            active settings to defaults, counters, writer and pipeline
                        cleared, every word unwritten, writer discards beats until
                        tile_sof; STATUS.CORE_RESET is set after release; staged
-                       settings, a pending COMMIT and the other STATUS flags stay
+                       settings, a pending COMMIT and the other STATUS flags
+                       stay; a COMMIT copied just before the reset whose
+                       acknowledge had not reached the register domain may be
+                       copied once more; events raised in the last 4 cycles
+                       before the logic enters reset may be lost
 s_axi_aresetn alone    STATUS flags, STAGED and the COMMIT request cleared; the
                        staged values stay; a COMMIT cut by the reset may or may
                        not take effect; the core keeps running
@@ -398,3 +419,429 @@ shift       1         1          scan shift at 25 MHz on both clocks
 Full scan uses 8 chains from scan_in[i] to scan_out[i], none of which mixes the
 two clock domains. Clock gates pass the clock while scan_en is high, and the
 macros' enables are forced off while scan_mode is high.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The block is a strip about four times as long as it is tall, with the long
+edges north and south, so that it fits between the frame fetcher on the north
+side and the timing controller on the south side. It is sized for 53%
+utilization with the macros counted. The cell area is an estimate from the
+kit's Liberty areas at about 32,000 cells, so the core size below is an
+estimate too, and the first placed run replaces it.
+
+The derivation of the core size is shown below.
+
+=============================  ==================================  ===================================
+Item                           Figure                              Basis
+=============================  ==================================  ===================================
+Standard cells                 0.55 to 0.65 mm2                    estimate
+Macros                         6 x 784.48 x 191.34 um = 0.901 mm2  macro LEF
+Core at 53%                    2.74 to 2.93 mm2                    (cells + macros) / 0.53
+Core                           3,360.00 x 839.16 um = 2.820 mm2    7,000 sites of 0.48 um, 222 rows
+                                                                   of 3.78 um, ratio 4.0
+Utilization of that core       51.5 to 55.0%                       over the cell-area range
+Die                            3,380.00 x 859.16 um                core plus 10 um on every side
+=============================  ==================================  ===================================
+
+Coordinates below are in um from the south-west corner of the core.
+
+9.2 Regions and macros
+----------------------
+
+A control strip 400 um wide on the west edge holds u_regs, u_settings,
+u_strobes and u_writer, next to the AXI, clock, reset and scan pins. Three lane
+columns of 986.67 um follow eastward, lane 0 in the west. Six 784.48 um macros
+cannot string along one 3,360 um edge, so each column holds its own pair: its
+``u_sram_lo`` against the north edge in orientation R0, with its pins facing
+south, and its ``u_sram_hi`` against the south edge in orientation MX, with its
+pins facing north. Both are centered in the column.
+
+The regions are listed below.
+
+=======================  ==============================  ==================  ==========================================
+Region                   x                               y                   Contents
+=======================  ==============================  ==================  ==========================================
+Control strip            0 to 400                        0 to 839.16         u_regs, u_settings, u_strobes, u_writer
+Column of lane c         400 + 986.67c, 986.67 wide      0 to 839.16         u_lane<c> and its copy of the settings
+u_sram_lo of lane c      501.09 + 986.67c, 784.48 wide   647.82 to 839.16    R0, pins facing south
+u_sram_hi of lane c      501.09 + 986.67c, 784.48 wide   0 to 191.34         MX, pins facing north
+Lane band                column                          199.34 to 639.82    lane logic, 440.48 um tall
+=======================  ==============================  ==================  ==========================================
+
+Macro positions are rounded to the placement grid. Every macro has a halo of
+8 um in which no cell is placed, and the lane band lies between the halos.
+Channels of 202.19 um separate the macros of neighbouring columns, and channels
+of 101.09 um lie at the west and east ends of the macro rows. The channels
+carry cells, the wires between the band and the north and south edges, and the
+pins of those edges.
+
+Each lane's cells are guided to its column and the control units to the strip.
+The lane logic, with its own copy of the active settings, fills the band. The
+64 read-capture registers of each macro are 16.8 um scan flops, which need
+1,075 um of row against a 784.48 um pin edge, so they are placed in two rows of
+32 in the first two rows beyond the halo, with even bits in one row and odd
+bits in the other, each under its A_DOUT pin. Every capture register lies within
+about 100 um of its pin (design review, R13).
+
+9.3 Pins
+--------
+
+No pin lies above a macro, because Metal1 to Metal4 are blocked there. The
+pins are placed as listed below.
+
+=====  ==================================================  ========  =========================================
+Edge   Ports                                               Layer     Position
+=====  ==================================================  ========  =========================================
+North  tile_data, tile_valid, tile_sof, tile_eol,          Metal4    over the control strip, 3 um pitch
+       tile_ready (132 pins)
+South  tcon_frame, tcon_line, tcon_pixel, tcon_valid       Metal4    east end of the control strip
+South  tcon_rgb[23:16], [15:8], [7:0]                      Metal4    channel west of the u_sram_hi of lane
+                                                                     0, 1 and 2
+West   s_axi_*, clk, rst_n, s_axi_aclk, s_axi_aresetn,     Metal3    clocks and resets near the middle
+       scan_* (120 pins)
+East   none
+=====  ==================================================  ========  =========================================
+
+9.4 Routing layers
+------------------
+
+Signals are routed on Metal1 to Metal5. Metal1, Metal3 and Metal5 run east to
+west, and Metal2 and Metal4 north to south. Over the macros only Metal5 is
+free for signals. The power grid uses Metal1 rails, Metal5 over the macros and
+TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip.
+
+10 Power grid
+=============
+
+10.1 Structure
+--------------
+
+The grid is fed from the chip through TopMetal1 straps, which are the block's
+supply pins over their full length, so that the chip's TopMetal2 grid can land
+on them anywhere. The block has no ring. The layers of the grid are given
+below.
+
+==========  =========  ========  ===============================  ============================================
+Layer       Direction  Width     Pitch                            Use
+==========  =========  ========  ===============================  ============================================
+Metal1      E-W        0.44 um   every row (3.78 um)              cell rails
+Metal5      E-W        2.0 um    6 pairs a macro, 30 um apart     macro grid, crossing the macros' Metal4
+                                                                  supply pins
+TopMetal1   N-S        2.2 um    a VDD and a VSS strap every      block supply pins, over cells and macros
+                                 75.6 um, 37.8 um apart
+==========  =========  ========  ===============================  ============================================
+
+Stacked vias join the Metal1 rails to TopMetal1 at every crossing. Over each
+macro the Metal5 straps cross the Metal4 pins VDD!, VDDARRAY! and VSS!, with
+Via4 at every crossing, and TopVia1 joins them to each TopMetal1 strap above.
+VDD! covers only the 39 um of the macro next to its pin edge and VDDARRAY! the
+rest, so the first Metal5 pair sits 10 um from the pin edge and the others
+cover the array. VDD! and VDDARRAY! both connect to VDD.
+
+10.2 Static IR drop
+-------------------
+
+The limit of the specification is a static drop of 3% per rail, which is 36 mV
+of the 1.2 V supply at the typical corner. In a hierarchy the limit is shared
+out between the levels, because their drops add. This block is hardened flat
+as one level, so the whole 36 mV belongs to its grid, measured from the
+TopMetal1 pins to the supply pins of the cells and macros.
+
+The estimate below rests on a power of about 40 mW at the typical corner. The
+macros take about 16 mW of it (69 pJ a read from their Liberty, one read on
+every macro each four pixels, and 80 pJ a write on two macros each beat), and
+the cells about 24 mW, taken as 30 mA/mm2 at the densest place. These are
+estimates, and the workload power of the first placed run replaces them.
+
+=========================================  ===============  ===================================
+Part                                       Drop per net     Basis
+=========================================  ===============  ===================================
+TopMetal1 straps                           0                pins over their full length
+Via stacks, Metal1 to TopMetal1            about 0.4 mV     about 20 ohm a stack, 17 uA
+Metal1 rail between two straps             about 0.05 mV    75.6 um of 0.44 um rail
+Macro grid                                 under 0.1 mV     about 2.2 mA a macro over 6 straps
+Total                                      under 1 mV       estimate, against 36 mV
+=========================================  ===============  ===================================
+
+The drop is therefore not what sets the strap pitch. A pair every 75.6 um
+crosses each macro about ten times and blocks about 7% of the Metal2 and Metal4
+tracks. The drop is checked on every layout.
+
+11 Clocks and clock tree
+========================
+
+11.1 Clocks and corners
+-----------------------
+
+The clocks in each mode are given below. Constraint clock names equal their
+port names.
+
+============  ====================  =======  ========  ==================================
+Clock         func                  shift    Domain    Sinks (estimate)
+============  ====================  =======  ========  ==================================
+clk           8.51 ns, 117.5 MHz    40 ns    core      3,150 to 3,650 flops, 6 macros
+s_axi_aclk    17.02 ns, 58.75 MHz   40 ns    register  about 350 flops
+============  ====================  =======  ========  ==================================
+
+The two clocks are asynchronous. Uncertainty is 0.25 ns for setup and 0.05 ns
+for hold in both modes. Timing is checked at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C for the cells, -55 C for the macros' fast
+model), with an on-chip variation of 5%, early and late, on cells and nets.
+Power and IR drop use the typical corner (1.2 V, 25 C).
+
+11.2 Tree
+---------
+
+clk enters near the middle of the west edge. Its trunk runs east along the
+middle of the lane band and branches into the control strip and into each lane
+column. s_axi_aclk serves only the control strip, where every register of its
+domain is placed. Every node of both trees drives at most 8 loads, the kit's
+fanout limit, so clk needs at least four levels below its root
+(8^4 = 4,096). The tree is built at the slow corner to the clock-path slew
+limit of the constraints, and the slew at register clock pins must stay within
+the 150 ps of sign-off at the typical corner. Skew and insertion delay are
+measured on every layout.
+
+11.3 SRAM clock lead
+--------------------
+
+The clock pins of the six macros take an earlier tap of the tree than the
+registers that drive them, because the macros' hold times exceed what a
+register's clock to output covers. The lead needed at a pin is its hold time
+plus the 0.05 ns hold uncertainty minus the launching register's clock to
+output (0.41 ns at slow, an estimated 0.21 ns at fast), with the wire ignored.
+The figures below are from the macro's Liberty at the smallest slews. A clock
+slew of 0.2 ns at the macro adds about 0.05 ns to each hold time, which the
+range of the lead covers.
+
+======================  =======  ===========  ===========  =============  =============
+Pins                    Count    Hold, slow   Hold, fast   Lead at slow   Lead at fast
+======================  =======  ===========  ===========  =============  =============
+A_DIN                   384      1.05 ns      0.41 ns      0.69 ns        0.25 ns
+A_ADDR                  54       0.85 ns      0.34 ns      0.49 ns        0.18 ns
+A_MEN, A_WEN, A_REN     18       0.41 ns      0.19 ns      0.05 ns        0.03 ns
+======================  =======  ===========  ===========  =============  =============
+
+A_BM and A_DLY are tied and have no hold check. Tree buffers are about 1.95
+times slower at slow than at fast, while the macro's hold grows about 2.5
+times, so the slow corner sets the lead. The lead is sized at slow to 0.7 to
+0.9 ns, which is 0.36 to 0.46 ns at fast and covers the 0.25 ns needed there.
+A lead tuned at fast would be about 0.49 ns at slow, 0.2 ns short on the
+A_DIN pins (design review, R12). The lead and the hold slack at every one of
+the 456 pins are measured at both corners on every layout, and delay cells
+cover whatever the lead leaves. The lead shortens the paths into the macros
+and lengthens the read path (section 12.2).
+
+11.4 Clock gates
+----------------
+
+Clock gates are sg13g2_slgcp_1 cells behind the lfva_clock_gate wrapper. Their
+test enable (SCE) is driven by scan_en, so every gated register is clocked
+while scan chains shift. A gate counts as a node of the tree and keeps the
+fanout limit on its output.
+
+12 Timing budgets
+=================
+
+12.1 Pipeline interval
+----------------------
+
+Every stage flop is a scan flop, sg13g2_sdfrbpq_1, with a clock to output of
+0.41 to 0.49 ns and a setup of 0.34 ns at slow. The clock derate is 5% of the
+clock tree that launch and capture do not share, about 0.07 ns inside a lane
+and about 0.21 ns between registers whose branches part near the root. The
+data path is derated late by 5%, which divides what remains by 1.05. The
+derivation is given below.
+
+=====================================  ===========  ============
+Item                                   In a lane    Across die
+=====================================  ===========  ============
+Period                                 8.51 ns      8.51 ns
+Setup uncertainty                      -0.25 ns     -0.25 ns
+Scan flop clock to output and setup    -0.80 ns     -0.80 ns
+Clock derate (estimate)                -0.07 ns     -0.21 ns
+Remainder                              7.39 ns      7.25 ns
+Logic after the 5% derate (/ 1.05)     7.04 ns      6.90 ns
+=====================================  ===========  ============
+
+Stages are balanced to 7.0 ns of logic at the slow corner, which allows one
+multiply or one wide sum per interval. No interval can afford a wire across the
+die on top of a multiply, so each lane holds its own copy of the active
+settings.
+
+12.2 Memory paths
+-----------------
+
+The macro's clock to A_DOUT is 6.42 to 6.73 ns at slow, 7.07 ns with the 5%
+derate, for an A_DOUT load of at most 64 fF. With no lead, the read path keeps
+8.51 - 0.25 - 0.34 - 7.07 = 0.85 ns for the wire to the capture register and
+the clock derate. The lead of 0.7 to 0.9 ns is added to that, which gives 1.55
+to 1.75 ns. The
+capture registers stay within about 100 um of their pins all the same, to keep
+the A_DOUT load inside the macro's characterized range.
+
+The paths into the macros (address, enables and write data) lose the lead. With
+a lead of 0.9 ns, a clock to output of 0.49 ns and a setup of up to 0.97 ns on
+the enables at the largest slew, (8.51 - 0.25 - 0.9 - 0.49 - 0.97) / 1.05 =
+5.6 ns remain for the logic and the wire from the control strip to lane 2.
+
+12.3 Ports
+----------
+
+The external delays of the specification's limits leave the budgets below
+inside the block. An inside budget covers the wire to the pin and the port
+register's setup or clock to output. The insertion delay at a port register
+counts against an output and in favour of an input.
+
+==============================  =========  ===========  ============  =========
+Ports                           Period     External     Uncertainty   Inside
+==============================  =========  ===========  ============  =========
+tile_* (north)                  8.51 ns    3.8 ns       0.25 ns       4.46 ns
+tcon_* (south)                  8.51 ns    3.4 ns       0.25 ns       4.86 ns
+s_axi_* (west)                  17.02 ns   8.5 ns       0.25 ns       8.27 ns
+rst_n, scan ports in func       8.51 ns    4.25 ns      0.25 ns       4.01 ns
+Every port in shift             40 ns      20 ns        0.25 ns       19.75 ns
+==============================  =========  ===========  ============  =========
+
+The tile input registers and the register of tile_ready are placed near the
+north pins, over the control strip. Each strobe input has a register in the
+control strip and a clone in each lane, and each lane has its own output
+registers near its tcon_rgb pins.
+
+The pins of each edge are counted below.
+
+=====  ======  ================================================================
+Edge   Pins    Groups
+=====  ======  ================================================================
+West   120     98 AXI4-Lite, 4 clocks and resets, 18 scan
+North  132     128 tile_data, tile_valid, tile_sof, tile_eol, tile_ready
+South  28      24 tcon_rgb, tcon_valid, tcon_frame, tcon_line, tcon_pixel
+East   0
+=====  ======  ================================================================
+
+The 132 north pins need 396 um at a 3 um pitch, which the 400 um control strip
+holds. The west edge holds its 120 pins at a pitch of about 7 um.
+
+12.4 Cloned registers
+---------------------
+
+Registers whose loads spread over a lane, the view index and fraction above
+all, are cloned in the RTL where placed timing shows it. Clones carry a keep
+attribute, because flat synthesis merges registers that are equal. The
+netlist's register count is checked against the RTL, and the clone record
+gives each clone's fanout before and after.
+
+12.5 Paths between the clocks
+-----------------------------
+
+Every single-bit crossing (the settings request and acknowledge, the event
+requests and acknowledges, and the resets) passes a two-stage synchronizer
+behind lfva_sync or lfva_reset_sync, and its first stage is not timed. The
+staged settings cross without synchronizers, because the commit protocol holds
+them stable while the core can sample them (section 5.1). Their paths are
+bounded by a maximum delay of 8.51 ns, so that they settle before the
+synchronized request, which takes at least two clk edges, can reach the copy.
+
+12.6 Scan load
+--------------
+
+The chain lengths rest on an estimate of 3,500 to 4,000 flops, of which about
+350 are in the register domain at TAPS = 4. They are listed below.
+
+=============  ==============  ==========================  ==================
+Chains         Clock           Flops a chain (estimate)    Load at 25 MHz
+=============  ==============  ==========================  ==================
+0              s_axi_aclk      about 350                   14 us
+1 to 7         clk             450 to 520                  18 to 21 us
+=============  ==============  ==========================  ==================
+
+13 Scan
+=======
+
+Full scan uses 8 chains. Chain 0 holds the register domain and chains 1 to 7
+the core domain, so no chain mixes the two clocks and no lock-up latch is
+needed. Chain i runs from scan_in[i] to scan_out[i], both on the west edge,
+and the core chains are balanced to within a few flops. No chain ends on the
+first stage of a synchronizer, so that a metastable first stage never drives a
+port.
+
+In scan_mode both reset synchronizers are bypassed, so rst_n and
+s_axi_aresetn act directly and must be held high while the chains shift. The
+macros' enables are forced off, so they keep their contents, and the clock
+gates pass the clock while scan_en is high. scan_en reaches every scan flop
+and clock gate through a buffer tree of its own, timed in the shift mode.
+
+The scan ports are in the RTL, with scan_out tied low. The flops become scan
+flops after the floorplan, and the chains are stitched by placement after the
+first global placement, which also connects scan_out. A scan shift simulation
+then checks every chain.
+
+14 Verification plan
+====================
+
+The testbench is self-checking, written from this specification against the
+C model, and runs on the RTL and on the synthesized and routed netlists. Its
+runs are listed below.
+
+================  ==================================================================
+Run               Content
+================  ==================================================================
++test=workload    sustained frames at full rate, with FIGURE pixel_rate_mps and
+                  FIGURE latency_cycles, and the activity for power
++test=cases       every model case against the RTL, bit-exact
++test=resets      each reset alone and both together, at the minimum length, from
+                  a random start state, in mid-traffic and in each cycle of a
+                  crossing, with an access in the first cycle after each release
++test=registers   register map, responses, STAGED and PENDING, clears against
+                  events, a read and a write of one register at one edge
++test=strobes     gaps of section 4.1 and every case of section 4.2
++test=framing     tile_sof and tile_eol errors, and the realignment after a core
+                  reset
++test=underrun    a lagging fetcher from reset, a half-written tile at the read,
+                  long lines and long frames
++test=gaps        random gaps between strobes, at group boundaries too, and
+                  fetcher stalls
+================  ==================================================================
+
+The model cases are listed below.
+
+============  ==================================================================
+Case          Content
+============  ==================================================================
+basic         random lens settings with the Catmull-Rom kernel
+defaults      the settings after a core reset, view 0 alone
+lines         KX and KY both nonzero, lines 0, 1 and 719
+frame         one whole frame
+saturation    coefficients that saturate W(k) and the last weight
+gaps          strobes with random gaps
+strobes       every illegal strobe case
+underrun      unwritten words, long lines and long frames
+workload      the sustained workload's frames
+============  ==================================================================
+
+Sign-off also covers coverage and mutants, equivalence, clock-domain
+crossings, timing in both modes at both corners, port budgets, electrical
+rules, the power grid and IR drop, DRC and LVS. The project's own measurements
+cover the rest, as listed below.
+
+========================================  ==================================================
+Measurement                               Pass
+========================================  ==================================================
+Utilization, macros counted               53% (section 9.1)
+Clock skew and insertion delay            reported for each clock, mode and corner
+SRAM clock lead, both corners             0.7 to 0.9 ns at slow, hold met at all 456 pins
+Shapes on TopMetal2                       none
+Slew at every clock-tree pin              within the clock-path limit, each corner and
+                                          mode
+Worst setup slack per lane stage          not negative, each lane and interval
+Clone record                              fanout of each clone before and after
+Capture-register distance                 within about 100 um of A_DOUT
+Synthesis register count                  equal to the RTL's, clones included
+Routed-netlist latency                    9 cycles, equal to the RTL's
+Scan shift simulation                     a pattern through every chain
+Four-state simulation                     no control output unknown after reset
+========================================  ==================================================

@@ -1,0 +1,112 @@
+.. ======================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ======================================================================
+
+==========================================
+Adze-LFVA design review
+==========================================
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets of area, pins, timing, clocks and power. Only faults
+that a case could show were kept. Rows R1 to R14 are those faults, and rows S1
+to S3 were found later by reading the plan in the same way. A serious fault
+gives wrong output, loses a transfer or misses a budget, and a minor one costs
+area, hides a result or misstates a figure. Each fix is now in the
+specification, whose sections are cited. Tests are testbench runs (+test=...)
+and model cases, and runs are the layout measurements of the specification,
+section 14.
+
+The faults and their fixes are listed below.
+
+====  ============================================  ========  ============================================  ==============================
+ID    Failing case                                  Severity  Fix, or reason for none                       Covered by
+====  ============================================  ========  ============================================  ==============================
+R1    With U0 = 0, KY = 0 and KX = 0x000100 the     serious   A line base per lane, reloaded into the       Model case lines (KX and KY
+      pixel accumulator of lane 0 still holds                 pixel accumulator at every line start         nonzero, lines 1 and 719),
+      1920 x 3 x KX = 0x168000 when line 1                    (2.1).                                        +test=cases
+      starts, so pixel (0, 1) gets view 1,
+      fraction 26 instead of view 0, fraction 0.
+      Every line after line 0 is wrong unless
+      5760 x KX is a whole number of turns.
+R2    Settings are committed and copied, PENDING    serious   STATUS.CORE_RESET is set when the core        +test=resets (core reset
+      clears, and rst_n then pulses alone. The                leaves reset and tells software to commit     alone after a commit, in
+      active settings fall back to the defaults,              again (2.5, 8.3).                             mid-frame, flag and output
+      the panel shows view 0 alone, and software                                                            after the next commit)
+      is not told.
+R3    s_axi_aresetn arrives while the core,         serious   The core copies only while the synchronized   +test=resets (s_axi_aresetn
+      having seen the request, waits for                      request is still high at the tcon_frame       in each cycle of the request
+      tcon_frame. PENDING clears, a new KX is                 edge. PENDING is the request OR the           and acknowledge, AXI write in
+      written with OKAY, and the copy then mixes              synchronized acknowledge, and staged writes   the first cycle after release)
+      it with the old KY and U0. A late                       and COMMIT return SLVERR while it is set.
+      acknowledge can also close a later COMMIT               The minimum reset length covers the round
+      that was never copied.                                  trip (5.1, 8.2).
+R4    After power-up the fetcher is late for        serious   A word counts as written only when all        +test=underrun, model case
+      panel line 0, so the macros' random                     three beats are in, by a fixed cycle rule.    underrun (lagging fetcher
+      contents reach tcon_rgb and gate-level runs             A read of an unwritten word or of address     from reset, half-written
+      from a random start disagree with the RTL.              480 or more gives zero samples in all lanes   tile, long line)
+      A tile whose blue beat still waits gives                and sets UNDERRUN (3.2, 3.4).
+      new red and green with old blue, and
+      x = 1920 reads address 480, which is never
+      written.
+R5    With rst_n held low, software writes 1 to     serious   The flags live in the register domain. Each   +test=registers (clear while
+      clear UNDERRUN. The clear waits for an                  core event crosses as a held request with     the core is in reset, event
+      acknowledge from the core that never comes,             an acknowledge, and a clear completes         at the edge of a clear)
+      so the bus stalls or drops the write.                   locally (5.2).
+R6    rst_n falls 2 ns before an edge at which      serious   The port registers take the synchronized      +test=resets (resets in
+      tile_valid and tile_ready are high.                     reset and close on a clock edge (8.1).        mid-transfer on the tile
+      tile_ready falls inside the fetcher's                                                                 stream and the AXI port, no
+      3.8 ns window, so the fetcher may count a                                                             transfer counted by one side
+      beat that the block never took.                                                                       only)
+R7    In interval 3, lane 2 computes a3 x f^3       serious   Each lane holds its own copy of the active    Placed timing per lane stage,
+      with coefficients wired from the control                settings, loaded in the frame-start cycle     lane 2 against lane 0
+      strip 2.4 to 3.3 mm away, about 1.0 to                  (5.1, 9.2, 12.1).
+      1.5 ns at slow. That leaves 5.4 to 5.9 ns
+      for a multiply estimated at 5.5 to 5.9 ns.
+R8    The interval budget of 7.3 ns left out the    serious   Stages are balanced to 7.0 ns of logic at     Placed timing per lane stage
+      scan flop (clock to output 0.41 to 0.49 ns,             the slow corner (12.1).                       (slow, scan flops, clock
+      setup 0.34 ns) and the derate of the                                                                  gates, OCV and uncertainty)
+      unshared clock tree. Recomputed,
+      (8.51 - 0.25 - 0.80 - 0.07) / 1.05 gives
+      7.04 ns in a lane and 6.90 ns across the
+      die.
+R9    With gaps between strobes the select of       minor     One capture register per lane, loaded only    +test=gaps, model case gaps
+      pixels 1 to 3 of a group need not follow                in the cycle after a read (3.2).              (random gaps, also at group
+      the load at once. The rule as first                                                                   boundaries)
+      written said it must, which pointed to a
+      needless double buffer of 384 flops.
+R10   Three legal weights whose sum is below        minor     The coefficient scale is fixed at 1/128 and   Model case saturation,
+      -1,535 make 512 minus their sum exceed                  the last weight saturates, in the RTL and     +test=cases
+      2,047, outside 12 bits.                                 the model alike (2.3).
+R11   The three per-lane strobe registers share     minor     Clones carry a keep attribute, and the        Synthesis register count,
+      D, clock and reset, so flat synthesis                   netlist's register count is checked against   clone record
+      merges them into one flop and the clone                 the RTL (12.4).
+      record is empty.
+R12   Hold at the macro pins needs about 0.7 ns     minor     The lead is sized at slow, measured at both   SRAM clock lead at both
+      of clock lead at slow and 0.25 ns at fast,              corners, and delay cells cover the rest       corners
+      while tree buffers scale by about 1.95. A               (11.3).
+      lead tuned at fast leaves slow hold 0.1 to
+      0.2 ns short on about 456 pins.
+R13   64 scan flops of 16.8 um need 1,075 um of     minor     Two rows within about 100 um of the pins      Capture-register distance
+      row against a 784 um pin edge, so the                   (9.2).                                        check
+      capture registers of a macro do not fit in
+      one row.
+R14   The west edge was said to need 122 pins       minor     None. The groups (98 AXI, 4 clock and         none needed
+      rather than 120.                                        reset, 18 scan) add up to 120, as the
+                                                              top-level port list does, and the edge
+                                                              holds either count (12.3).
+S1    An asynchronous reset clears the logic at     serious   Reset assertion is synchronized too. The      +test=resets
+      once while its ports still accept                       ports close first and the logic is reset
+      transfers, so a beat or an AXI request                  one edge later (8.1).
+      taken in that cycle is lost on the block's
+      side only.
+S2    After a core reset alone the writer           serious   The writer discards beats until tile_sof      +test=framing, +test=resets
+      restarts its count at beat (0, 0, 0) in                 and stores it as beat (0, 0, 0), and the
+      the middle of the fetcher's frame, so                   reader releases nothing beyond view line 0
+      every later word lands at the wrong                     until the next tcon_frame (3.5, 3.6).
+      address and nothing realigns the stream.
+S3    The staged registers have no reset, so the    serious   COMMIT returns SLVERR until every staged      +test=registers
+      first COMMIT after power-up can copy                    register has been written since the last
+      values that software never wrote, and the               s_axi_aresetn, shown by STATUS.STAGED
+      output becomes undefined.                               (5.1).
+====  ============================================  ========  ============================================  ==============================
