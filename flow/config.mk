@@ -1,0 +1,89 @@
+# ======================================================================
+# config.mk  ORFS design settings of the flat lfva block
+# ======================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(FLOW_DIR)/..)
+LFVA_BUILD ?= $(PROJECT)/build/lfva
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export PLATFORM           = ihp-sg13g2
+export DESIGN_NAME        = lfva
+export DESIGN_NICKNAME    = lfva
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT)/rtl/*.v))
+export VERILOG_TOP_PARAMS = TAPS 4
+export SDC_FILE           = $(PROJECT)/constraints/lfva_func.sdc
+export SYNTH_NETLIST_FILES = $(LFVA_BUILD)/synth/lfva.v
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS   = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Scan twins and delay cells are placed by the flow, never by synthesis.
+export SYNTH_DONT_USE   = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                          sg13g2_sdf* sg13g2_dlygate*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS  = 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = $(LFVA_MACRO_HALO) $(LFVA_MACRO_HALO)
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Outline rules read by floorplan.tcl, macros.tcl and pins.tcl
+export LFVA_UTILIZATION    = 0.53
+export LFVA_ASPECT         = 4.0
+export LFVA_CORE_MARGIN    = 10.08
+export LFVA_CONTROL_STRIP  = 400.0
+export LFVA_MACRO_HALO     = 10.0
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal4
+export PLACE_PINS_ARGS               = -min_distance 4 -min_distance_in_tracks
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.1
+export LFVA_SDC               = $(SDC_FILE)
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

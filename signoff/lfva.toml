@@ -1,0 +1,90 @@
+# ======================================================================
+# lfva.toml  Sign-off settings of the flat lfva block
+# ======================================================================
+
+include = "signoff/lfva.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/lfva/synth/lfva.v"
+def   = "build/lfva/final/lfva.def"
+gds   = "build/lfva/final/lfva.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lfva_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lfva_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "each reset is asserted at any time and enters only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+# ----------------------------------------------------------------------
+# Settings commit
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_request_q"]
+reason = "four-phase commit request, held until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.commit_ack_q"]
+reason = "four-phase commit acknowledge, held until the synchronized request falls"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.kx_q", "u_regs.ky_q", "u_regs.u0_q", "u_regs.coef_q"]
+gated_by = ["u_settings.settings_load_lane_q"]
+reason   = "staged settings hold still while PENDING is set, and the lanes load them only in the frame-start cycle that the synchronized request enables"
+
+# ----------------------------------------------------------------------
+# Status events
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.event_request_q"]
+reason = "each event request is held until its synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.event_seen_q"]
+reason = "each event acknowledge follows its synchronized request and is held while the request stays high"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement, so the synthesized netlist has neither"
