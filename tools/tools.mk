@@ -72,3 +72,15 @@ equivalence: place
 
 space := $(subst ,, )
 comma := ,
+
+# ----------------------------------------------------------------------
+# Tools present on the machine
+# ----------------------------------------------------------------------
+
+POPPY ?= poppy
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
