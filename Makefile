@@ -1,0 +1,95 @@
+# ======================================================================
+# Makefile  Build, test, layout and sign-off of Adze-LFVA
+# ======================================================================
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+TAPS    ?= 4
+JOBS    ?= 8
+SIGNOFF ?= signoff
+CONFIG  := signoff/lfva.toml
+
+include flow/flow.mk
+include signoff/checks.mk
+
+.PHONY: help cases check-cases function early ci signoff handoff clean
+
+help:
+	@echo "cases        regenerate tests/cases from the C model"
+	@echo "check-cases  regenerate into build/ and compare with the committed cases"
+	@echo "function     sign-off function checks on the RTL (lock, design, bench, mutants)"
+	@echo "synth floorplan place cts route final eco   layout stages"
+	@echo "early        constraints and taps on the placed layout"
+	@echo "ci           what CI runs on every landing"
+	@echo "signoff      every level from a clean build to GDS, then the sign-off run and own checks"
+	@echo "handoff      GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+
+# ----------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------
+
+MODEL_BIN = build/model/lfva_cases
+
+$(MODEL_BIN): model/lfva_model.c model/lfva_model.h model/lfva_cases.c
+	mkdir -p build/model
+	cc -O2 -std=c99 -Wall -Wextra -Werror -o $@ model/lfva_model.c model/lfva_cases.c
+
+cases: $(MODEL_BIN)
+	$(MODEL_BIN) --self-test
+	$(MODEL_BIN) tests/cases $(TAPS)
+
+check-cases: $(MODEL_BIN)
+	$(MODEL_BIN) --self-test
+	rm -rf build/model/cases
+	mkdir -p build/model/cases
+	$(MODEL_BIN) build/model/cases $(TAPS) > /dev/null
+	diff -r tests/cases build/model/cases
+
+# ----------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------
+
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# ----------------------------------------------------------------------
+# Layout checks before routing
+# ----------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/lfva/place/lfva.def --out build/signoff/early
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+CI_STEPS = check-cases function place equivalence early ci-floorplan
+
+ci:
+	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); echo "=== $$step passed" | tee -a build/ci.log; \
+	    else failed=$$((failed+1)); echo "=== $$step FAILED" | tee -a build/ci.log; fi; \
+	done; \
+	cat build/ci.log; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan DEF=build/lfva/place/lfva.def
+
+# ----------------------------------------------------------------------
+# Sign-off from a clean build
+# ----------------------------------------------------------------------
+
+signoff:
+	rm -rf build/lfva build/signoff build/checks
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva ; \
+	    status=$$?; $(MAKE) --no-print-directory -k checks; checks=$$?; \
+	    test $$status -eq 0 -a $$checks -eq 0
+
+clean:
+	rm -rf build/*
