@@ -166,16 +166,22 @@ once the word at (wl, wa-1) is complete.
 3.4 Written words
 -----------------
 
-A read of word a of view line v finds the word written when
+A read of word a of view line v for a pixel strobed in cycle s finds the
+word written when
 
 * C has line v and word greater than a, or
-* C has line (v + 1) mod 180, word less than or equal to a, and the writer has
-  completed a whole view line since its last resynchronization.
+* C has line (v + 1) mod 180, the writer has completed a whole view line since
+  its last resynchronization, and no beat of word a of view line v + 1 has been
+  accepted, so that the writer's count (wl, wa, wb) has line v + 1 and either
+  word less than a, or word a and beat 0.
 
-The completed position used for a pixel strobed in cycle s is the one after
-every third beat accepted in cycle s-4 or earlier. A word whose third beat is
-accepted in cycles s-3 to s is not written for that pixel. This fixed rule
-makes the output independent of write-buffer timing.
+C in this rule is the completed position after every third beat and every
+resynchronization accepted in cycle s-4 or earlier. A word whose third beat is
+accepted in cycles s-3 to s is not written for that pixel. The writer's count
+in the second case is the one after every beat accepted in cycle s-1 or
+earlier. A beat accepted in cycle s reaches the macros after the read. These
+fixed rules make the output independent of write-buffer timing, and a word
+that holds beats of two view lines is never read as either.
 
 3.5 Write-behind-read
 ---------------------
@@ -192,9 +198,13 @@ until the next tcon_frame, and from each tcon_frame until the first tcon_line
 of the frame, the reader counts as having read all of view line 179 on its last
 panel line. The writer may then write view line 0 and nothing beyond it.
 
-A view line takes 1,440 beats. A read takes every fourth cycle at most, so the
-writer has three write slots for every four pixels and keeps pace with the last
-panel line of a view line.
+A writer two or more view lines behind the reader is not held back. During a
+long frame (line 720 or later) the reader's release state does not change.
+
+A view line takes 1,440 beats. Within a line a read takes every fourth cycle
+at most, so the writer has three write slots for every four pixels and keeps
+pace with the last panel line of a view line. A short line can bring two reads
+two cycles apart, which the write buffer of two beats absorbs.
 
 3.6 Tile framing
 ----------------
@@ -298,7 +308,11 @@ acknowledges it, and merges further events into one pending request meanwhile,
 so no event is lost. A flag is set at most 10 s_axi_aclk cycles after its
 event while both domains are out of reset. Writing 1 clears a flag at once in
 the register domain. A set and a clear of one flag at the same edge leave it
-set.
+set. An event raised while s_axi_aresetn is low sets its flag after release,
+and events merged behind a busy handshake can set a flag once more after
+software has cleared it. Every release of rst_n, power-up included, raises
+CORE_RESET, so STATUS reads with CORE_RESET set a few s_axi_aclk cycles after
+both resets end.
 
 6 Registers
 ===========
@@ -368,6 +382,7 @@ Event                                                  Cycles of own clock
 Reset low to ports closed                              at most 3
 Reset low to logic in reset                            at most 4
 Reset high to logic out of reset                       at most 4
+Reset high to ports open                               at most 5
 =====================================================  =====================
 
 The cycles are counted from the first edge at which the reset input is low or

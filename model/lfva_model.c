@@ -325,13 +325,18 @@ static void write_step(struct lfva_model *model)
     push_completion(model, 0, address);
 }
 
+/* A word already begun for the next view line holds beats of two lines */
 static int word_written(const struct lfva_model *model, int line, int word)
 {
+    int next = (line + 1) % LFVA_VIEW_LINES;
+
     if (model->visible_line == line && model->visible_word > word)
         return 1;
     return model->visible_whole
-        && model->visible_line == (line + 1) % LFVA_VIEW_LINES
-        && model->visible_word <= word;
+        && model->visible_line == next
+        && model->count_line == next
+        && (model->count_word < word
+            || (model->count_word == word && model->count_beat == 0));
 }
 
 static void start_frame(struct lfva_model *model)
@@ -450,6 +455,9 @@ int lfva_model_step(struct lfva_model *model, unsigned strobes, uint32_t *rgb)
     unsigned count;
 
     retire_completions(model);
+    model->count_line = model->write_line;
+    model->count_word = model->write_word;
+    model->count_beat = model->write_beat;
     write_step(model);
 
     /* Strobes, frame over line over pixel */

@@ -148,6 +148,11 @@ struct lfva_model {
     int      visible_line;
     int      visible_word;
     int      visible_whole;
+
+    /* Writer count before this cycle's beat */
+    int      count_line;
+    int      count_word;
+    int      count_beat;
     uint8_t  memory[LFVA_WORDS][LFVA_BEATS][LFVA_VIEWS];
 
     /* Bookkeeping for the generator's own checks */
