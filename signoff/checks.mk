@@ -1,0 +1,87 @@
+# ======================================================================
+# checks.mk  Project checks beside the sign-off command
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+DEF         ?= build/lfva/final/lfva.def
+ODB         ?= build/lfva/final/lfva.odb
+GDS         ?= build/lfva/final/lfva.gds
+NETLIST     ?= build/lfva/final/lfva.v
+SPEF_DIR    ?= build/signoff/lfva/parasitics
+SDC         ?= constraints/lfva_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+DESIGN_JSON ?= design.json
+CLONES      ?= rtl/clones.txt
+CHECK_DIR   ?= build/checks
+
+# SCAN_STAGE=unstitched lets a placement from before scan stitching pass
+# the chain item, and PLACED=1 lets the lane slack come from a placed DEF.
+SCAN_STAGE  ?= stitched
+PLACED      ?= 0
+THREADS     ?= 4
+
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
+
+CHECK_SCRIPTS = signoff/scripts
+OPENROAD_RUN  = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_ENV    = DEF=$(DEF) ODB=$(ODB) SDC=$(SDC) SPEF_DIR=$(SPEF_DIR) \
+                FLOW_CONFIG=$(FLOW_CONFIG) CHECK_DIR=$(CHECK_DIR) OPENROAD_EXE=$(OPENROAD)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+check-floorplan:
+	DEF=$(DEF) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_STAGE=$(SCAN_STAGE) \
+	  $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
+
+check-topmetal2:
+	$(KLAYOUT_PY) $(CHECK_SCRIPTS)/topmetal2_check.py --gds $(GDS)
+
+# ----------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------
+
+check-clocks:
+	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/clock_report.tcl
+
+check-sram-lead:
+	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/sram_clock_lead.tcl
+
+check-lane-slack:
+	$(LAYOUT_ENV) PLACED=$(PLACED) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/lane_stage_slack.tcl
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+
+check-clones:
+	NETLIST=$(NETLIST) CLONES=$(CLONES) FLOW_CONFIG=$(FLOW_CONFIG) \
+	  $(OPENROAD_RUN) $(CHECK_SCRIPTS)/clone_record.tcl
+
+check-latency:
+	NETLIST=$(NETLIST) DESIGN_JSON=$(DESIGN_JSON) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/latency_check.py
+
+check-scan:
+	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py
+
+check-xstate:
+	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) bash tools/xstate_sim.sh
+
+# ----------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------
+
+CHECKS = check-floorplan check-clocks check-sram-lead check-topmetal2 check-lane-slack \
+         check-clones check-latency check-scan check-xstate
+
+checks: $(CHECKS)
+
+.PHONY: checks $(CHECKS)
