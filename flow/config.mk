@@ -75,15 +75,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.1
 export LFVA_SDC               = $(SDC_FILE)
+
+# SRAM clock lead, late arrivals at slow, read by cts_post.tcl
+export LFVA_SRAM_LEAD          = 0.8
+export LFVA_SRAM_LEAD_RANGE    = 0.1
+export LFVA_SRAM_CLOCK_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 
 # ----------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
+export LFVA_ROUTE_SLACK_LIMIT = 0.1
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

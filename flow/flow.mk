@@ -1,5 +1,5 @@
 # ======================================================================
-# flow.mk  Synthesis, floorplan and placement stages
+# flow.mk  Layout stages from synthesis to the final GDS
 # ======================================================================
 
 FLOW_MK_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -31,12 +31,17 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route eco final handoff FORCE
 FORCE:
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
+final:     $(STAMPS)/final.done
+handoff:   $(STAMPS)/handoff.done
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -109,6 +114,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	cp $(RESULTS)/2_1_floorplan.sdc $(RESULTS)/2_floorplan.sdc
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $(LFVA_BUILD)/place/lfva.odb
+	cp $(RESULTS)/3_place.sdc $(LFVA_BUILD)/place/lfva.sdc
 	cp $(REPORTS)/scan_chains.rpt $(LFVA_BUILD)/place/scan_chains.rpt
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(LFVA_BUILD)/place/lfva.def \
 	    $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl > $(LFVA_BUILD)/place/def.log
@@ -120,4 +126,142 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	    $(LAYOUT) $(FLOW_DIR)/report.tcl > $(LFVA_BUILD)/place/report.log
 	PLACED_DEF=$(LFVA_BUILD)/place/lfva.def PICTURE_FILE=$(LFVA_BUILD)/place/lfva.png \
 	    $(PICTURE) $(FLOW_DIR)/picture.tcl > $(LFVA_BUILD)/place/picture.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# Clock tree: SRAM clock lead, port budgets, setup and hold repair
+# ----------------------------------------------------------------------
+
+STAGE_REPORT = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT) $(FLOW_DIR)/stage_report.tcl
+
+CTS_INPUTS = $(LFVA_BUILD)/place/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+             $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
+             $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc)
+
+$(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
+	$(call content_hash,cts,$(CTS_INPUTS),$(NUM_CORES))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	rm -rf $(LFVA_BUILD)/cts
+	mkdir -p $(LFVA_BUILD)/cts
+	rm -f $(RESULTS)/4_* $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	cp $(LFVA_BUILD)/place/lfva.odb $(RESULTS)/3_place.odb
+	cp $(LFVA_BUILD)/place/lfva.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(LFVA_BUILD)/cts/lfva.odb
+	cp $(RESULTS)/4_cts.sdc $(LFVA_BUILD)/cts/lfva.sdc
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(LFVA_BUILD)/cts/lfva.def \
+	    $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl > $(LFVA_BUILD)/cts/def.log
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_SDC=$(RESULTS)/4_cts.sdc STAGE_PARASITICS=placement \
+	    REPORT_DIR=$(LFVA_BUILD)/cts $(STAGE_REPORT) > $(LFVA_BUILD)/cts/report.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# Routing: global route with repair, antennas, detailed route
+# ----------------------------------------------------------------------
+
+ROUTE_INPUTS = $(LFVA_BUILD)/cts/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/route_gate.tcl \
+               $(FLOW_DIR)/stage_report.tcl
+
+$(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
+	$(call content_hash,route,$(ROUTE_INPUTS),$(NUM_CORES))
+
+# The gate in route_gate.tcl ends the stage after global routing when
+# timing there is out of reach.
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	rm -rf $(LFVA_BUILD)/route
+	mkdir -p $(LFVA_BUILD)/route/global
+	rm -f $(RESULTS)/5_* $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+	cp $(LFVA_BUILD)/cts/lfva.odb $(RESULTS)/4_cts.odb
+	cp $(LFVA_BUILD)/cts/lfva.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	STAGE_ODB=$(RESULTS)/5_1_grt.odb STAGE_SDC=$(RESULTS)/5_1_grt.sdc STAGE_PARASITICS=global_routing \
+	    REPORT_DIR=$(LFVA_BUILD)/route/global $(STAGE_REPORT) > $(LFVA_BUILD)/route/global/report.log
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(LFVA_BUILD)/route/lfva.odb
+	cp $(RESULTS)/5_1_grt.sdc $(LFVA_BUILD)/route/lfva.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(LFVA_BUILD)/route/drc.rpt
+	ODB_FILE=$(RESULTS)/5_2_route.odb DEF_FILE=$(LFVA_BUILD)/route/lfva.def \
+	    $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl > $(LFVA_BUILD)/route/def.log
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_SDC=$(RESULTS)/5_1_grt.sdc STAGE_PARASITICS=extraction \
+	    REPORT_DIR=$(LFVA_BUILD)/route $(STAGE_REPORT) > $(LFVA_BUILD)/route/report.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# ECO: repair on extracted wires, touched nets routed again
+# ----------------------------------------------------------------------
+
+ECO_INPUTS = $(LFVA_BUILD)/route/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+             $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl \
+             $(FLOW_DIR)/stage_report.tcl
+
+$(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
+	$(call content_hash,eco,$(ECO_INPUTS),$(NUM_CORES))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -rf $(LFVA_BUILD)/eco
+	mkdir -p $(LFVA_BUILD)/eco
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc
+	cp $(LFVA_BUILD)/route/lfva.odb $(RESULTS)/5_2_route.odb
+	cp $(LFVA_BUILD)/route/lfva.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(LFVA_BUILD)/eco/eco.log
+	cp $(RESULTS)/5_4_eco.odb $(LFVA_BUILD)/eco/lfva.odb
+	cp $(LFVA_BUILD)/route/lfva.sdc $(LFVA_BUILD)/eco/lfva.sdc
+	ODB_FILE=$(RESULTS)/5_4_eco.odb DEF_FILE=$(LFVA_BUILD)/eco/lfva.def \
+	    $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl > $(LFVA_BUILD)/eco/def.log
+	STAGE_ODB=$(RESULTS)/5_4_eco.odb STAGE_SDC=$(LFVA_BUILD)/eco/lfva.sdc STAGE_PARASITICS=extraction \
+	    REPORT_DIR=$(LFVA_BUILD)/eco $(STAGE_REPORT) > $(LFVA_BUILD)/eco/report.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# Final: fill cells, final database, netlist and merged GDS
+# ----------------------------------------------------------------------
+
+FINAL_INPUTS = $(LFVA_BUILD)/eco/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/picture.tcl
+
+$(STAMPS)/final.hash: FORCE | $(STAMPS)/eco.done
+	$(call content_hash,final,$(FINAL_INPUTS),$(NUM_CORES))
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	rm -rf $(LFVA_BUILD)/final
+	mkdir -p $(LFVA_BUILD)/final
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc
+	cp $(LFVA_BUILD)/eco/lfva.odb $(RESULTS)/5_2_route.odb
+	cp $(LFVA_BUILD)/eco/lfva.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $(LFVA_BUILD)/final/lfva.odb
+	cp $(RESULTS)/6_final.def $(LFVA_BUILD)/final/lfva.def
+	cp $(RESULTS)/6_final.v   $(LFVA_BUILD)/final/lfva.v
+	cp $(RESULTS)/6_final.sdc $(LFVA_BUILD)/final/lfva.sdc
+	cp $(RESULTS)/6_final.gds $(LFVA_BUILD)/final/lfva.gds
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SDC=$(RESULTS)/6_final.sdc STAGE_PARASITICS=extraction \
+	    REPORT_DIR=$(LFVA_BUILD)/final $(STAGE_REPORT) > $(LFVA_BUILD)/final/report.log
+	PLACED_DEF=$(LFVA_BUILD)/final/lfva.def PICTURE_FILE=$(LFVA_BUILD)/final/lfva.png PICTURE_WIDTH=1200 \
+	    $(PICTURE) $(FLOW_DIR)/picture.tcl > $(LFVA_BUILD)/final/picture.log
+	touch $@
+
+# ----------------------------------------------------------------------
+# Hand-off views: GDS, LEF, netlist, SDC, Liberty and SPEF by corner
+# ----------------------------------------------------------------------
+
+HANDOFF = $(LFVA_BUILD)/handoff
+HANDOFF_INPUTS = $(LFVA_BUILD)/final/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+                 $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_corner.tcl \
+                 $(wildcard $(PROJECT)/constraints/*.sdc)
+
+$(STAMPS)/handoff.hash: FORCE | $(STAMPS)/final.done
+	$(call content_hash,handoff,$(HANDOFF_INPUTS),$(NUM_CORES))
+
+$(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(LFVA_BUILD)/final/lfva.gds $(LFVA_BUILD)/final/lfva.v $(HANDOFF)/
+	FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE_SDC=$(SDC_FILE) \
+	    $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF)/sdc.log
+	$(foreach corner,$(CORNERS),FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb HANDOFF_DIR=$(HANDOFF) \
+	    HANDOFF_CORNER=$(corner) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(LAYOUT) $(FLOW_DIR)/handoff_corner.tcl > $(HANDOFF)/$(corner).log &&) true
 	touch $@

@@ -1,5 +1,5 @@
 # ======================================================================
-# picture.tcl  Picture of the placed block
+# picture.tcl  Picture of a placed or routed block
 # ======================================================================
 
 read_lef $::env(TECH_LEF)
@@ -9,4 +9,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PLACED_DEF)
 
-save_image -width 2400 $::env(PICTURE_FILE)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_FILE)

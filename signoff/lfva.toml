@@ -30,6 +30,24 @@ sdc  = ["constraints/lfva_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]",
+          "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "no register has a bit above 23, and bits not listed read as zero (specification, section 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and no register has a bit in byte lane 3 (specification, section 6)"
+
+# ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,49 @@
+.. ======================================================================
+.. runs.rst  Layout runs of the flat lfva block
+.. ======================================================================
+
+====
+Runs
+====
+
+1 Figures
+=========
+
+Each run of the layout flow that decided something is listed below, with
+a record of its own beside this file. WNS, TNS and hold WNS are the
+flow's own figures at the last stage reached, worst over the slow and
+fast corners: on placement estimates up to the clock tree, and on
+extracted wires after routing. Overflow is that left by global routing,
+and DRC counts the detailed router's violations.
+
+==========  ======  =========  ========  =========  ========  =======  ============
+Run         Stage   WNS (ns)   TNS (ns)  Hold WNS   Overflow  DRC      Core (um2)
+==========  ======  =========  ========  =========  ========  =======  ============
+place-base  place   +0.766     0.000     not timed  not run   not run  2,397,603
+lead-guess  cts     +0.443     0.000     +0.100     not run   not run  2,397,603
+lead-timed  cts     +0.598     0.000     +0.101     not run   not run  2,397,603
+pass-1      final   +0.766     0.000     +0.096     0         0        2,397,603
+pass-2      final   +0.577     0.000     +0.128     0         0        2,397,231
+==========  ======  =========  ========  =========  ========  =======  ============
+
+place-base is the placement that the clock tree work started from, timed
+with ideal clocks. pass-1 and the runs before it used the netlist of
+27,358 synthesized cells, and pass-2 that of 27,263, after the control
+units changed.
+
+2 Cells
+=======
+
+The instance counts of the two full passes are given below, macros
+included and fill cells left out.
+
+==========  ===========  ======  ======  ======  ======
+Run         Synthesized  Placed  Tree    Routed  Final
+==========  ===========  ======  ======  ======  ======
+pass-1      27,358       32,149  33,185  33,550  33,550
+pass-2      27,263       32,075  33,066  33,413  33,614
+==========  ===========  ======  ======  ======  ======
+
+Placement adds tie cells, port buffers, the scan_en tree and the buffers
+of its repair, and the tree stage adds about 990 clock buffers. pass-2
+gained 201 hold buffers in its ECO stage.
