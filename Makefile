@@ -13,17 +13,18 @@ CONFIG  := signoff/lfva.toml
 include flow/flow.mk
 include signoff/checks.mk
 
-.PHONY: help cases check-cases function early ci signoff handoff clean
+.PHONY: help cases check-cases function early ci signoff picture clean
 
 help:
 	@echo "cases        regenerate tests/cases from the C model"
 	@echo "check-cases  regenerate into build/ and compare with the committed cases"
-	@echo "function     sign-off function checks on the RTL (lock, design, bench, mutants)"
+	@echo "function     sign-off function checks on the RTL (lock, design, bench, coverage, mutants)"
 	@echo "synth floorplan place cts route final eco   layout stages"
 	@echo "early        constraints and taps on the placed layout"
 	@echo "ci           what CI runs on every landing"
 	@echo "signoff      every level from a clean build to GDS, then the sign-off run and own checks"
 	@echo "handoff      GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "picture      the README's layout picture, doc/lfva_layout.png, from the final DEF"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -51,7 +52,7 @@ check-cases: $(MODEL_BIN)
 # ----------------------------------------------------------------------
 
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ----------------------------------------------------------------------
 # Layout checks before routing
@@ -90,6 +91,14 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva ; \
 	    status=$$?; $(MAKE) --no-print-directory -k checks; checks=$$?; \
 	    test $$status -eq 0 -a $$checks -eq 0
+
+# ----------------------------------------------------------------------
+# Layout picture of the README
+# ----------------------------------------------------------------------
+
+picture: final
+	PLACED_DEF=build/lfva/final/lfva.def PICTURE_FILE=$(CURDIR)/doc/lfva_layout.png PICTURE_WIDTH=900 \
+	    $(PICTURE) flow/picture.tcl > build/lfva/final/readme_picture.log
 
 clean:
 	rm -rf build/*

@@ -106,3 +106,70 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement, so the synthesized netlist has neither"
+
+# ----------------------------------------------------------------------
+# Own checks, each seen to fail on a planted bad input
+# ----------------------------------------------------------------------
+
+[[fault]]
+name    = "floorplan_turned_sram"
+build   = 'sed -i -E "/u_lane0[^ ]*u_sram_lo[^ ]* RM_IHPSG13_/s/\) N ;/) S ;/" build/lfva/final/lfva.def'
+command = "make check-floorplan"
+says    = "u_sram_lo R180"
+needs   = ["build/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "clocks_stopped_clk"
+build   = 'echo "set_case_analysis 0 [get_ports clk]" >> constraints/lfva_func.sdc'
+command = "make check-clocks"
+says    = "no register clock pin with an arrival"
+needs   = ["build/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "sram_lead_hold"
+build   = 'echo "set_clock_uncertainty -hold 3.0 [get_clocks clk]" >> constraints/lfva_func.sdc'
+command = "make check-sram-lead"
+says    = "hold into the macros is negative"
+needs   = ["build/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "topmetal2_straps"
+build   = '''$PYTHON_EXE -c "import klayout.db as k; l=k.Layout(); l.read('build/lfva/final/lfva.gds'); s=l.top_cells()[0].shapes(l.layer(134, 0)); s.insert(k.DBox(100, 100, 120, 300)); s.insert(k.DBox(122, 100, 142, 300)); l.write('build/lfva/final/lfva.gds')"'''
+command = "make check-topmetal2"
+says    = "FAIL (shapes, TM2.bR)"
+needs   = ["build/lfva/final/lfva.gds"]
+
+[[fault]]
+name    = "lane_slack_unclocked"
+build   = 'echo "set_false_path -to [get_clocks clk]" >> constraints/lfva_func.sdc'
+command = "make check-lane-slack"
+says    = "a stage has no constrained endpoint"
+needs   = ["build/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "clones_unknown_register"
+build   = 'echo "u_lane0.no_such_clone*" >> rtl/clones.txt'
+command = "make check-clones"
+says    = "matches no register in the netlist"
+needs   = ["build/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "latency_cut_valid"
+build   = 'sed -i "s/(tcon_valid)/()/" build/lfva/final/lfva.v'
+command = "make check-latency"
+says    = "latency differs"
+needs   = ["build/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "scan_cut_link"
+build   = '''sed -i "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" build/lfva/final/lfva.v'''
+command = "make check-scan"
+says    = "does not return the pattern"
+needs   = ["build/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "xstate_no_reset"
+build   = '''sed -i "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" build/lfva/final/lfva.v'''
+command = "make check-xstate"
+says    = "XSTATE FAIL"
+needs   = ["build/lfva/final/lfva.v"]
