@@ -462,6 +462,18 @@ Utilization of that core       51.5 to 55.0%                       over the cell
 Die                            3,380.00 x 859.16 um                core plus 10 um on every side
 =============================  ==================================  ===================================
 
+The first placed run found 0.368 mm2 of standard cells after synthesis, well
+below the estimate, so the flow sizes the core from the synthesized area by the
+same rule. The layout as signed off is given below.
+
+=============================  ==================================
+Item                           Layout
+=============================  ==================================
+Core                           3,093.6 x 774.9 um = 2.397 mm2
+Die                            3,113.76 x 797.58 um
+Utilization, macros counted    56.8% after the tree and repair
+=============================  ==================================
+
 Coordinates below are in um from the south-west corner of the core.
 
 9.2 Regions and macros
@@ -750,6 +762,11 @@ attribute, because flat synthesis merges registers that are equal. The
 netlist's register count is checked against the RTL, and the clone record
 gives each clone's fanout before and after.
 
+The strobe unit's per-lane registers and the settings load strobe are cloned
+once per lane. Placed timing showed no stage of the view index and fraction
+with spread loads (every lane stage keeps more than 0.7 ns of setup slack at
+the slow corner), so those registers are not cloned.
+
 12.5 Paths between the clocks
 -----------------------------
 
@@ -764,8 +781,10 @@ synchronized request, which takes at least two clk edges, can reach the copy.
 12.6 Scan load
 --------------
 
-The chain lengths rest on an estimate of 3,500 to 4,000 flops, of which about
-350 are in the register domain at TAPS = 4. They are listed below.
+The chain lengths first rested on an estimate of 3,500 to 4,000 flops. The
+netlist has 2,774 flops, 298 of them in the register domain, and the stitched
+chains hold 298 (chain 0) and 353 or 354 (chains 1 to 7) flops. The estimate
+is listed below.
 
 =============  ==============  ==========================  ==================
 Chains         Clock           Flops a chain (estimate)    Load at 25 MHz
@@ -860,3 +879,10 @@ Routed-netlist latency                    9 cycles, equal to the RTL's
 Scan shift simulation                     a pattern through every chain
 Four-state simulation                     no control output unknown after reset
 ========================================  ==================================================
+
+15 Design status
+================
+
+The RTL is frozen at commit 0f967a6 with TAPS = 4. Since then an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message.
