@@ -435,6 +435,12 @@ Full scan uses 8 chains from scan_in[i] to scan_out[i], none of which mixes the
 two clock domains. Clock gates pass the clock while scan_en is high, and the
 macros' enables are forced off while scan_mode is high.
 
+scan_mode high with scan_en low is the capture mode of a scan test. The ports
+keep working, with both resets acting directly. A macro read in this mode
+returns whatever its outputs hold, and a beat accepted in it advances the
+writer's count but is not stored. A macro access must lie at least 8 cycles
+from a change of scan_mode.
+
 9 Floorplan
 ===========
 

@@ -35,7 +35,8 @@ module lfva_scoreboard (
     input wire [31:0]   s_axi_rdata,
     input wire [1:0]    s_axi_rresp,
     input wire          s_axi_rvalid,
-    input wire          s_axi_rready
+    input wire          s_axi_rready,
+    input wire          scan_mode
 );
 
   import lfva_tb_pkg::*;
@@ -79,6 +80,7 @@ module lfva_scoreboard (
   logic [127:0] c_tdata;
   logic         c_ovalid;
   logic [23:0]  c_rgb;
+  logic         c_scan;
 
   int      cycle = 0;
   int      acycle = 0;
@@ -95,6 +97,7 @@ module lfva_scoreboard (
     c_tdata  = tile_data;
     c_ovalid = tcon_valid;
     c_rgb    = tcon_rgb;
+    c_scan   = scan_mode;
   end
 
   always @(posedge clk) begin
@@ -557,6 +560,12 @@ module lfva_scoreboard (
   logic [383:0] capture_word;
   bit           capture_open = 0;
 
+  // Scan mode, in which the macros neither read nor write
+  localparam int SCAN_MARGIN = 8;
+  logic          scan_level = 0;
+  int            scan_change_cycle = -1000000;
+  int            last_access_cycle = -1000000;
+
   typedef struct {
     int          strobe;
     int          x;
@@ -655,6 +664,8 @@ module lfva_scoreboard (
     if (c >= core_judge_from)
       check_output(c);
 
+    scan_track(c);
+
     if (core_mode == RESET && core_rise_cycle >= core_fall_cycle && c == core_rise_cycle + 4)
       core_mode = RUN;
 
@@ -696,6 +707,27 @@ module lfva_scoreboard (
     end
     for (int f = 0; f < 4; f++)
       flag_events_lost(f);
+  endfunction
+
+  // The macro access of a beat or a read lands a few cycles after it is
+  // taken, so the tests keep scan_mode steady around every access.
+  function automatic void scan_track(input int c);
+    if (c_scan === scan_level)
+      return;
+    if ($isunknown(c_scan))
+      fail("scan_mode is unknown");
+    else if (c - last_access_cycle <= SCAN_MARGIN)
+      fail($sformatf("testbench: scan_mode changed in core cycle %0d, %0d cycles after a view memory access", c,
+                     c - last_access_cycle));
+    scan_level        = c_scan;
+    scan_change_cycle = c;
+  endfunction
+
+  function automatic void scan_access(input int c);
+    if (c - scan_change_cycle <= SCAN_MARGIN)
+      fail($sformatf("testbench: view memory access in core cycle %0d, %0d cycles after scan_mode changed", c,
+                     c - scan_change_cycle));
+    last_access_cycle = c;
   endfunction
 
   // ====================================================================
@@ -838,7 +870,13 @@ module lfva_scoreboard (
   endfunction
 
   function automatic void writer_store(input int c);
-    writer_beats[128 * writer_beat +: 128] = c_tdata;
+    scan_access(c);
+    // A beat taken in scan_mode counts as written but leaves the macros as
+    // they were
+    if (c_scan === 1'b1)
+      writer_beats[128 * writer_beat +: 128] = memory[writer_word][128 * writer_beat +: 128];
+    else
+      writer_beats[128 * writer_beat +: 128] = c_tdata;
     last_beat_cycle[writer_word] = c;
     if (writer_beat == 2)
       writer_events.push_back('{EV_COMPLETE, c, writer_line, writer_word, writer_beats});
@@ -1013,6 +1051,7 @@ module lfva_scoreboard (
       flag_event(STROBE, 0);
 
     if (x % 4 == 0) begin
+      scan_access(c);
       a          = x / 4;
       v          = y / 4;
       zero       = 0;
@@ -1038,6 +1077,10 @@ module lfva_scoreboard (
       end
       else if (open_value)
         flag_event(UNDERRUN, 1);
+      // A read in scan_mode leaves the macro output as it was, and a word
+      // kept through scan_mode may never have been written
+      if (!zero && (c_scan === 1'b1 || $isunknown(memory[a])))
+        open_value = 1;
       capture_word = zero ? '0 : memory[a];
       capture_open = open_value;
       if (y < PANEL_HEIGHT && x < PANEL_WIDTH && y % 4 == 3 && !reader_pre && release_cycle[a] == NEVER)

@@ -121,7 +121,8 @@ module lfva_tb;
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready)
+    .s_axi_rready  (s_axi_rready),
+    .scan_mode     (scan_mode)
   );
 
   // ====================================================================
@@ -2022,10 +2023,39 @@ module lfva_tb;
     idle(4);
   endtask
 
+  // Panel line of n pixels, with each output taken at latency 9
+  task automatic line_outputs(input int n, output logic [23:0] rgb [$]);
+    int          start;
+    logic        valid;
+    logic [23:0] value;
+    rgb.delete();
+    line_strobe();
+    align_clk();
+    start = cycle;
+    fork
+      pixels(n);
+    join_none
+    for (int i = 0; i < n; i++) begin
+      output_of(start + i, valid, value);
+      check(valid === 1'b1, $sformatf("pixel %0d of the line strobed in cycle %0d gave no tcon_valid at latency %0d",
+                                      i, start + i, LATENCY));
+      rgb.push_back(value);
+    end
+    idle(4);
+  endtask
+
   task automatic test_resets();
     settings_t   a;
     settings_t   b;
     logic [31:0] data;
+    logic [1:0]  response;
+    logic [23:0] reference [$];
+    logic [23:0] scanned [$];
+    logic [23:0] kept [$];
+    int unsigned seed_before;
+    int          differ;
+    bit          done;
+    bit          early;
     realtime     length;
 
     watchdog_ns = 3.0e6;
@@ -2127,6 +2157,79 @@ module lfva_tb;
     commit_settings(b);
     look_at_settings(64);
     expect_flags(4'b0000, "after both resets", 4'b1101);
+
+    section("Write data alone after a reset that cut a held write address");
+    align_aclk();
+    s_axi_awaddr  = ADDR_KX;
+    s_axi_awvalid = 1;
+    axi_handshake(CH_AW, done);
+    s_axi_awvalid = 0;
+    check(done, "write address alone was not accepted");
+    axi_reset_for(min_reset);
+    for (int i = 0; i < 20 && s_axi_wready !== 1'b1; i++)
+      axi_step();
+    s_axi_wdata  = 32'h00A5_5A01;
+    s_axi_wstrb  = 4'hF;
+    s_axi_wvalid = 1;
+    s_axi_bready = 1;
+    axi_handshake(CH_W, done);
+    s_axi_wvalid = 0;
+    check(done, "write data alone was not accepted after s_axi_aresetn");
+    early = 0;
+    repeat (16) begin
+      @(negedge s_axi_aclk);
+      early |= s_axi_bvalid === 1'b1;
+    end
+    check(!early, "write response without a write address after s_axi_aresetn dropped the held one");
+    align_aclk();
+    s_axi_awaddr  = ADDR_U0;
+    s_axi_awvalid = 1;
+    axi_handshake(CH_AW, done);
+    s_axi_awvalid = 0;
+    axi_handshake(CH_B, done);
+    s_axi_bready = 0;
+    check(done && last_bresp === OKAY, $sformatf("write completed by its address answered %b", last_bresp));
+    read_reg(ADDR_U0, data);
+    check(data === 32'h00A5_5A01, $sformatf("U0 reads %08h after a write whose data came first", data));
+    stage_settings(b);
+
+    // KY is zero, so view line 1 read on panel line 4 gives the same pixels
+    // as view line 0 on panel line 0 when the macros still hold line 0.
+    section("scan_mode with scan_en low");
+    tiles_flush();
+    restart_core(0, WORDS);
+    commit_settings(kernel_settings(24'h00F00F, 0, 24'h812345));
+    wait_tiles_done();
+    frame();
+    idle(3);
+    line_outputs(PANEL_WIDTH, reference);
+    idle(12);
+
+    scan_mode = 1;
+    idle(12);
+    read_info();
+    axi_write(ADDR_KX, 32'h0012_3456, 4'hF, response);
+    check(response === OKAY, $sformatf("write to KX in scan_mode answered %b", response));
+    axi_read(ADDR_KX, data, response);
+    check(response === OKAY && data === 32'h0012_3456, $sformatf("KX reads %08h (%b) in scan_mode", data, response));
+    repeat (3)
+      line_outputs(PANEL_WIDTH, scanned);
+    seed_before = image_seed;
+    image_seed  = 32'h5CA1_0DE5;
+    tiles(1, 0, LINE_BEATS);
+    wait_tiles_done();
+    image_seed = seed_before;
+    idle(12);
+    scan_mode = 0;
+    idle(12);
+
+    line_outputs(PANEL_WIDTH, kept);
+    differ = 0;
+    for (int i = 0; i < PANEL_WIDTH; i++)
+      if (kept[i] !== reference[i])
+        differ++;
+    check(differ == 0, $sformatf("%0d pixels changed by a view line written in scan_mode", differ));
+    expect_flags(4'b0000, "view line written in scan_mode", 4'b0111);
   endtask
 
   // ====================================================================
