@@ -109,4 +109,10 @@ S3    The staged registers have no reset, so the    serious   COMMIT returns SLV
       first COMMIT after power-up can copy                    register has been written since the last
       values that software never wrote, and the               s_axi_aresetn, shown by STATUS.STAGED
       output becomes undefined.                               (5.1).
+S4    The writer has sent beat 0 of word a of       serious   A word of which the writer has accepted any   +test=framing, +test=random
+      view line 1 when a short frame sends the                beat for the next view line is not written
+      reader back to view line 0. The written-word            for the line before; the read gives zero
+      rule still counted word a as view line 0,               samples and UNDERRUN (3.4).
+      so red came from view line 1 and green and
+      blue from view line 0.
 ====  ============================================  ========  ============================================  ==============================

@@ -515,6 +515,9 @@ module lfva_scoreboard (
   // Writer, at the cycle each beat is accepted
   bit           writer_sync = 0;
   int           writer_line = 0;
+  int           count_line  = 0;
+  int           count_word  = 0;
+  int           count_beat  = 0;
   int           writer_word = 0;
   int           writer_beat = 0;
   logic [383:0] writer_beats;
@@ -670,6 +673,11 @@ module lfva_scoreboard (
       core_mode = RUN;
 
     seen_strobes = (core_mode == RUN) || (core_wipe_cycle >= 0 && c <= core_wipe_cycle);
+
+    // Writer count before this cycle's beat
+    count_line = writer_line;
+    count_word = writer_word;
+    count_beat = writer_beat;
 
     // Beats: seen while the logic runs, and from the release on
     if (c_tvalid === 1'b1 && c_tready === 1'b1) begin
@@ -941,10 +949,13 @@ module lfva_scoreboard (
     end
   endfunction
 
+  // A word begun for the next view line holds beats of two lines
   function automatic bit word_written(input int v, input int a);
     if (done_line == v && done_word > a)
       return 1;
-    if (done_line == (v + 1) % VIEW_LINES && done_word <= a && done_whole)
+    if (done_line == (v + 1) % VIEW_LINES && done_word <= a && done_whole
+        && count_line == (v + 1) % VIEW_LINES
+        && (count_word < a || (count_word == a && count_beat == 0)))
       return 1;
     return 0;
   endfunction

@@ -1657,6 +1657,7 @@ module lfva_tb;
   task automatic test_framing();
     settings_t s;
     longint    base;
+    int        start;
 
     bring_up(0);
     s = kernel_settings(24'h0189AB, 24'h0251C3, 24'h240000);
@@ -1812,6 +1813,31 @@ module lfva_tb;
     idle(LATENCY + 2);
     check(underrun_reads == base, "underrun after the resynchronization that followed the core reset");
     expect_flags(4'b1000, "core reset in mid-line", 4'b1101);
+
+    section("A word begun for the next view line, read again after a short frame");
+    restart_core();
+    wait_tiles_done();
+    tiles(1, 0, 31);
+    frame_and_line();
+    pixels(PANEL_WIDTH);
+    for (int y = 1; y < 4; y++) begin
+      idle(2);
+      panel_line(PANEL_WIDTH);
+    end
+    idle(64);
+    wait_tiles_done();
+    clear_flags();
+    frame_and_line();
+    pixels(40);
+    start = cycle;
+    pixels(4);
+    expect_zero(start, "word 10 begun for view line 1");
+    start = cycle;
+    pixels(4);
+    expect_data(start, "word 11 still of view line 0");
+    pixels(PANEL_WIDTH - 48);
+    idle(LATENCY + 2);
+    expect_flags(4'b0011, "word begun for the next view line", 4'b0011);
   endtask
 
   // ====================================================================
