@@ -90,40 +90,8 @@ module lfva_tb;
     .scan_out      (scan_out)
   );
 
-  lfva_scoreboard scoreboard (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .s_axi_aclk    (s_axi_aclk),
-    .s_axi_aresetn (s_axi_aresetn),
-    .tile_data     (tile_data),
-    .tile_valid    (tile_valid),
-    .tile_sof      (tile_sof),
-    .tile_eol      (tile_eol),
-    .tile_ready    (tile_ready),
-    .tcon_frame    (tcon_frame),
-    .tcon_line     (tcon_line),
-    .tcon_pixel    (tcon_pixel),
-    .tcon_rgb      (tcon_rgb),
-    .tcon_valid    (tcon_valid),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .scan_mode     (scan_mode)
-  );
+  // Every port of the scoreboard watches the signal of its own name
+  lfva_scoreboard scoreboard (.*);
 
   // ====================================================================
   // Run options
