@@ -16,20 +16,22 @@ fast corners: on placement estimates up to the clock tree, and on
 extracted wires after routing. Overflow is that left by global routing,
 and DRC counts the detailed router's violations.
 
-==========  ======  =========  ========  =========  ========  =======  ============
-Run         Stage   WNS (ns)   TNS (ns)  Hold WNS   Overflow  DRC      Core (um2)
-==========  ======  =========  ========  =========  ========  =======  ============
-place-base  place   +0.766     0.000     not timed  not run   not run  2,397,603
-lead-guess  cts     +0.443     0.000     +0.100     not run   not run  2,397,603
-lead-timed  cts     +0.598     0.000     +0.101     not run   not run  2,397,603
-pass-1      final   +0.766     0.000     +0.096     0         0        2,397,603
-pass-2      final   +0.577     0.000     +0.128     0         0        2,397,231
-==========  ======  =========  ========  =========  ========  =======  ============
+=============  ======  =========  ========  =========  ========  =======  ============
+Run            Stage   WNS (ns)   TNS (ns)  Hold WNS   Overflow  DRC      Core (um2)
+=============  ======  =========  ========  =========  ========  =======  ============
+place-base     place   +0.766     0.000     not timed  not run   not run  2,397,603
+lead-guess     cts     +0.443     0.000     +0.100     not run   not run  2,397,603
+lead-timed     cts     +0.598     0.000     +0.101     not run   not run  2,397,603
+pass-1         final   +0.766     0.000     +0.096     0         0        2,397,603
+pass-2         final   +0.577     0.000     +0.128     0         0        2,397,231
+signoff-final  final   +0.577     0.000     +0.128     0         0        2,397,231
+=============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
 with ideal clocks. pass-1 and the runs before it used the netlist of
 27,358 synthesized cells, and pass-2 that of 27,263, after the control
-units changed.
+units changed. signoff-final is ``make signoff`` from a clean build on
+commit cb28f3d, which gave SIGNOFF PASS (``signoff-final.rst``).
 
 2 Cells
 =======
