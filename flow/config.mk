@@ -59,7 +59,9 @@ export LFVA_MACRO_HALO     = 10.0
 # Placement
 # ----------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/capture_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export LFVA_CAPTURE_BAND             = 30.0
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal4

@@ -99,7 +99,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 # ----------------------------------------------------------------------
 
 PLACE_INPUTS = $(LFVA_BUILD)/floorplan/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
-               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/scan_stitch.tcl \
+               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture_regions.tcl \
                $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/picture.tcl \
                $(wildcard $(PROJECT)/constraints/*.sdc)
 

@@ -53,6 +53,9 @@ check-clocks:
 check-sram-lead:
 	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/sram_clock_lead.tcl
 
+check-capture:
+	DEF=$(DEF) FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/capture_distance.tcl
+
 check-lane-slack:
 	$(LAYOUT_ENV) PLACED=$(PLACED) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/lane_stage_slack.tcl
 
@@ -79,7 +82,7 @@ check-xstate:
 # All
 # ----------------------------------------------------------------------
 
-CHECKS = check-floorplan check-clocks check-sram-lead check-topmetal2 check-lane-slack \
+CHECKS = check-floorplan check-clocks check-sram-lead check-capture check-topmetal2 check-lane-slack \
          check-clones check-latency check-scan check-xstate
 
 checks: $(CHECKS)

@@ -173,3 +173,10 @@ build   = '''sed -i "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" build/lfva/final/lfva.
 command = "make check-xstate"
 says    = "XSTATE FAIL"
 needs   = ["build/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "capture_flop_moved"
+build   = '''sed -i -E "0,/(u_lane2\.u_select\.word[^ ]* [^ ]+ \+ PLACED \( )[0-9]+ [0-9]+/s//\\120160 20160/" build/lfva/final/lfva.def'''
+command = "make check-capture"
+says    = "capture registers or pins miss the rule"
+needs   = ["build/lfva/final/lfva.def"]
