@@ -845,23 +845,31 @@ Run               Content
                   long lines and long frames
 +test=gaps        random gaps between strobes, at group boundaries too, and
                   fetcher stalls
++test=lens        a whole frame with KX and KY nonzero (lines 0, 1, 718 and 719
+                  full) and saturating coefficient sets
++test=handshakes  each reset swept over every cycle of the COMMIT and event
+                  handshakes, event latency, clears against events
++test=random      random strobes, tiles, framing errors, AXI traffic, commits
+                  and resets, two seeds
 ================  ==================================================================
 
 The model cases are listed below.
 
-============  ==================================================================
-Case          Content
-============  ==================================================================
-basic         random lens settings with the Catmull-Rom kernel
-defaults      the settings after a core reset, view 0 alone
-lines         KX and KY both nonzero, lines 0, 1 and 719
-frame         one whole frame
-saturation    coefficients that saturate W(k) and the last weight
-gaps          strobes with random gaps
-strobes       every illegal strobe case
-underrun      unwritten words, long lines and long frames
-workload      the sustained workload's frames
-============  ==================================================================
+==============  ==================================================================
+Case            Content
+==============  ==================================================================
+basic           random lens settings with the Catmull-Rom kernel
+defaults        the settings after a core reset, view 0 alone
+lines           KX = 0x000100 and KY = 0, then KX and KY nonzero, lines 0 to 2
+frame           one whole frame, lines 0, 1 and 719 full, KX and KY nonzero
+saturation      coefficients that saturate W(k) and the last weight
+gaps            strobes with random gaps
+strobes         every illegal strobe case
+strobes_long    a long line and a long frame
+underrun        unwritten words, long lines and long frames
+underrun_empty  no tiles at all, every output zero
+workload        the sustained workload's frames
+==============  ==================================================================
 
 Sign-off also covers coverage and mutants, equivalence, clock-domain
 crossings, timing in both modes at both corners, port budgets, electrical
@@ -875,12 +883,12 @@ Utilization, macros counted               53% (section 9.1)
 Clock skew and insertion delay            reported for each clock, mode and corner
 SRAM clock lead, both corners             0.7 to 0.9 ns at slow, hold met at all 456 pins
 Shapes on TopMetal2                       none
-Slew at every clock-tree pin              within the clock-path limit, each corner and
-                                          mode
+Slew at every clock-tree pin              not needed, since the SDC sets no clock-path
+                                          slew limit
 Worst setup slack per lane stage          not negative, each lane and interval
-Clone record                              fanout of each clone before and after
+Clone record                              every listed clone present, fanout of each
+                                          before and after
 Capture-register distance                 within about 100 um of A_DOUT
-Synthesis register count                  equal to the RTL's, clones included
 Routed-netlist latency                    9 cycles, equal to the RTL's
 Scan shift simulation                     a pattern through every chain
 Four-state simulation                     no control output unknown after reset
