@@ -24,14 +24,17 @@ lead-guess     cts     +0.443     0.000     +0.100     not run   not run  2,397,
 lead-timed     cts     +0.598     0.000     +0.101     not run   not run  2,397,603
 pass-1         final   +0.766     0.000     +0.096     0         0        2,397,603
 pass-2         final   +0.577     0.000     +0.128     0         0        2,397,231
-signoff-final  final   +0.577     0.000     +0.128     0         0        2,397,231
+signoff-1      final   +0.577     0.000     +0.128     0         0        2,397,231
+signoff-final  final   +0.852     0.000     +0.150     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
 with ideal clocks. pass-1 and the runs before it used the netlist of
 27,358 synthesized cells, and pass-2 that of 27,263, after the control
-units changed. signoff-final is ``make signoff`` from a clean build on
-commit cb28f3d, which gave SIGNOFF PASS (``signoff-final.rst``).
+units changed. signoff-1 is ``make signoff`` from a clean build on commit
+cb28f3d, which gave SIGNOFF PASS (``signoff-1.rst``). The capture registers
+were then held beside their macros (``capture-regions.rst``), and
+signoff-final is ``make signoff`` on commit ff5fddb (``signoff-final.rst``).
 
 2 Cells
 =======

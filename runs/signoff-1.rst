@@ -1,10 +1,10 @@
 .. ======================================================================
-.. signoff-final.rst  Clean rebuild and sign-off of the frozen design
+.. signoff-1.rst  Clean rebuild and sign-off before the capture regions
 .. ======================================================================
 
-=============
-signoff-final
-=============
+=========
+signoff-1
+=========
 
 1 Run
 =====
@@ -77,7 +77,7 @@ The project's own checks all passed:
 The main figures against the previous full run are listed below.
 
 ==================================  =============  ===============
-Figure                              pass-2         signoff-final
+Figure                              pass-2         signoff-1
 ==================================  =============  ===============
 Setup slack, func, slow             +0.762 ns      +0.762 ns
 Setup slack, shift, slow            +1.561 ns      +1.561 ns
