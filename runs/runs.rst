@@ -39,14 +39,15 @@ signoff-final is ``make signoff`` on commit ff5fddb (``signoff-final.rst``).
 2 Cells
 =======
 
-The instance counts of the two full passes are given below, macros
-included and fill cells left out.
+The instance counts of the full passes are given below, macros included
+and fill cells left out. final is the layout of signoff-final.
 
 ==========  ===========  ======  ======  ======  ======
 Run         Synthesized  Placed  Tree    Routed  Final
 ==========  ===========  ======  ======  ======  ======
 pass-1      27,358       32,149  33,185  33,550  33,550
 pass-2      27,263       32,075  33,066  33,413  33,614
+final       27,263       32,027  32,968  33,256  33,499
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
