@@ -30,30 +30,30 @@ LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 # ----------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a layout's netlist with the RTL
 # ----------------------------------------------------------------------
 
 # eqcheck refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level down.
-EQUIVALENCE_DIR = $(realpath $(LFVA_BUILD))/equivalence
+# it runs in the real build folder with its inputs one level down. The
+# placed netlist is checked in CI, the final one by make signoff.
 EQUIVALENCE_WALL = 3600
 
-.PHONY: equivalence
-equivalence: place
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	cp -r $(LFVA_BUILD)/synth/stages $(EQUIVALENCE_DIR)/inputs/stages
-	cp $(SLOW_LIB_FILES) $(EQUIVALENCE_DIR)/inputs/
-	PLACED_ODB=$(LFVA_BUILD)/place/lfva.odb NETLIST=$(EQUIVALENCE_DIR)/inputs/placed.v \
-	    $(LAYOUT) $(TOOLS_DIR)/scan_free_netlist.tcl
+# $(1) stage name, $(2) database, $(3) folder
+define equivalence_job
+	rm -rf $(3)
+	mkdir -p $(3)/inputs
+	cp -r $(LFVA_BUILD)/synth/stages $(3)/inputs/stages
+	cp $(SLOW_LIB_FILES) $(3)/inputs/
+	PLACED_ODB=$(2) NETLIST=$(3)/inputs/$(1).v \
+	    $(LAYOUT) $(TOOLS_DIR)/scan_free_netlist.tcl > $(3)/netlist.log
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	    -G TAPS=$(word 2,$(VERILOG_TOP_PARAMS)) --remove-port scan_out \
-	    --findings $(EQUIVALENCE_DIR)/inputs/reference.findings \
-	    -o $(EQUIVALENCE_DIR)/inputs/reference.v $(VERILOG_FILES)
+	    --findings $(3)/inputs/reference.findings \
+	    -o $(3)/inputs/reference.v $(VERILOG_FILES)
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-	    "  - ['inputs/placed.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/$(1).v', 'inputs/reference.v.boxes']" \
 	    "verilog_design1_top: '$(DESIGN_NAME)'" \
 	    "verilog_design2_top: '$(DESIGN_NAME)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'inputs/$(notdir $(lib))'))]" \
@@ -67,8 +67,16 @@ equivalence: place
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" \
 	    "budget_wall_s: $(EQUIVALENCE_WALL)" \
-	    > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && $(EQCHECK) --config job.yaml
+	    > $(3)/job.yaml
+	cd $(3) && $(EQCHECK) --config job.yaml
+endef
+
+.PHONY: equivalence equivalence-final
+equivalence: place
+	$(call equivalence_job,placed,$(LFVA_BUILD)/place/lfva.odb,$(realpath $(LFVA_BUILD))/equivalence)
+
+equivalence-final: final
+	$(call equivalence_job,final,$(LFVA_BUILD)/final/lfva.odb,$(realpath $(LFVA_BUILD))/equivalence-final)
 
 space := $(subst ,, )
 comma := ,
