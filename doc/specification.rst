@@ -450,75 +450,68 @@ from a change of scan_mode.
 The block is a strip about four times as long as it is tall, with the long
 edges north and south, so that it fits between the frame fetcher on the north
 side and the timing controller on the south side. It is sized for 53%
-utilization with the macros counted. The cell area is an estimate from the
-kit's Liberty areas at about 32,000 cells, so the core size below is an
-estimate too, and the first placed run replaces it.
+utilization with the macros counted. The planning estimate of 0.55 to
+0.65 mm2 of standard cells (about 32,000 cells) gave a core of about
+3,360 x 839 um. Synthesis gave 0.368 mm2, so the core was derived again from
+the synthesized area by the same rule, and that outline was frozen with the
+RTL. The flow's settings hold it, and the project's floorplan check compares
+the layout with them.
 
-The derivation of the core size is shown below.
+The frozen outline is derived below.
 
-=============================  ==================================  ===================================
-Item                           Figure                              Basis
-=============================  ==================================  ===================================
-Standard cells                 0.55 to 0.65 mm2                    estimate
-Macros                         6 x 784.48 x 191.34 um = 0.901 mm2  macro LEF
-Core at 53%                    2.74 to 2.93 mm2                    (cells + macros) / 0.53
-Core                           3,360.00 x 839.16 um = 2.820 mm2    7,000 sites of 0.48 um, 222 rows
-                                                                   of 3.78 um, ratio 4.0
-Utilization of that core       51.5 to 55.0%                       over the cell-area range
-Die                            3,380.00 x 859.16 um                core plus 10 um on every side
-=============================  ==================================  ===================================
-
-The first placed run found 0.368 mm2 of standard cells after synthesis, well
-below the estimate, so the flow sizes the core from the synthesized area by the
-same rule. The layout as signed off is given below.
-
-=============================  ==================================
-Item                           Layout
-=============================  ==================================
-Core                           3,093.6 x 774.9 um = 2.397 mm2
-Die                            3,113.76 x 797.58 um
-Utilization, macros counted    56.8% after the tree and repair
-=============================  ==================================
+=============================  ======================================  ===================================
+Item                           Figure                                  Basis
+=============================  ======================================  ===================================
+Standard cells                 0.368 mm2, 27,257 cells                 synthesized netlist
+Macros                         6 x 784.48 x 191.34 um = 0.901 mm2      macro LEF
+Core at 53%                    2.393 mm2                               (cells + macros) / 0.53
+Core                           3,093.60 x 774.90 um = 2.397 mm2        6,445 sites of 0.48 um, 205 rows
+                                                                       of 3.78 um, ratio 3.99
+Die                            3,113.76 x 797.58 um = 2.483 mm2        core plus 10.08 um west and east
+                                                                       and 11.34 um south and north
+Utilization at the floorplan   52.9%                                   synthesized cells and macros
+Utilization after repair       56.8%                                   scan flops, taps, tree, buffers
+=============================  ======================================  ===================================
 
 Coordinates below are in um from the south-west corner of the core.
 
 9.2 Regions and macros
 ----------------------
 
-A control strip 400 um wide on the west edge holds u_regs, u_settings,
-u_strobes and u_writer, next to the AXI, clock, reset and scan pins. Three lane
-columns of 986.67 um follow eastward, lane 0 in the west. Six 784.48 um macros
-cannot string along one 3,360 um edge, so each column holds its own pair: its
-``u_sram_lo`` against the north edge in orientation R0, with its pins facing
-south, and its ``u_sram_hi`` against the south edge in orientation MX, with its
-pins facing north. Both are centered in the column.
+A control strip 400 um wide on the west edge is kept free of macros, next to
+the AXI, clock, reset and scan pins. Three lane columns of 897.87 um follow
+eastward, lane 0 in the west. Six 784.48 um macros cannot string along one
+edge, so each column holds its own pair: its ``u_sram_lo`` against the north
+edge in orientation R0, with its pins facing south, and its ``u_sram_hi``
+against the south edge in orientation MX, with its pins facing north. Both are
+centered in the column.
 
 The regions are listed below.
 
 =======================  ==============================  ==================  ==========================================
 Region                   x                               y                   Contents
 =======================  ==============================  ==================  ==========================================
-Control strip            0 to 400                        0 to 839.16         u_regs, u_settings, u_strobes, u_writer
-Column of lane c         400 + 986.67c, 986.67 wide      0 to 839.16         u_lane<c> and its copy of the settings
-u_sram_lo of lane c      501.09 + 986.67c, 784.48 wide   647.82 to 839.16    R0, pins facing south
-u_sram_hi of lane c      501.09 + 986.67c, 784.48 wide   0 to 191.34         MX, pins facing north
-Lane band                column                          199.34 to 639.82    lane logic, 440.48 um tall
+Control strip            0 to 400                        0 to 774.90         no macro
+Column of lane c         400 + 897.87c, 897.87 wide      0 to 774.90         macros of lane c
+u_sram_lo of lane c      456.69 + 897.87c, 784.48 wide   583.56 to 774.90    R0, pins facing south
+u_sram_hi of lane c      456.69 + 897.87c, 784.48 wide   0 to 191.34         MX, pins facing north
+Band                     0 to 3,093.60                   201.34 to 573.56    logic, 372.22 um tall between the halos
 =======================  ==============================  ==================  ==========================================
 
-Macro positions are rounded to the placement grid. Every macro has a halo of
-8 um in which no cell is placed, and the lane band lies between the halos.
-Channels of 202.19 um separate the macros of neighbouring columns, and channels
-of 101.09 um lie at the west and east ends of the macro rows. The channels
-carry cells, the wires between the band and the north and south edges, and the
-pins of those edges.
+Macro positions are rounded to the placement grid (lane 1 lies at 1,354.56
+and lane 2 at 2,252.43). Rows are cut 10 um around every macro, a halo in which
+no cell is placed. Channels of 113.38 um separate the macros of
+neighbouring columns, a channel of 56.69 um lies at the east end of the macro
+rows, and the control strip with 56.69 um of its column lies at the west end.
+The channels carry cells, the wires between the band and the north and south
+edges, and the pins of those edges.
 
-Each lane's cells are guided to its column and the control units to the strip.
-The lane logic, with its own copy of the active settings, fills the band. The
-64 read-capture registers of each macro are 16.8 um scan flops, which need
-1,075 um of row against a 784.48 um pin edge, so they are placed in two rows of
-32 in the first two rows beyond the halo, with even bits in one row and odd
-bits in the other, each under its A_DOUT pin. Every capture register lies within
-about 100 um of its pin (design review, R13).
+The timing-driven placer places the logic in the band, the channels and the
+control strip. Only the read-capture registers are held: the 64 flops that a
+macro's A_DOUT pins drive are kept in regions 30 um deep beyond the halo along
+the pin edge, in groups of four pins, so that each lies under its own pins. The
+worst capture register lies 91 um from its pin in the signed-off layout (design
+review, R13).
 
 9.3 Pins
 --------

@@ -48,7 +48,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = $(LFVA_MACRO_HALO) $(LFVA_MACRO_HALO)
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
-# Outline rules read by floorplan.tcl, macros.tcl and pins.tcl
+# The outline is frozen with the RTL. It is the one that floorplan.tcl
+# derived from the netlist at 53% utilization with the macros counted,
+# 4:1, with a margin of 10.08 um for the pins. floorplan.tcl keeps it.
+export DIE_AREA            = 0 0 3113.76 797.58
+export CORE_AREA           = 10.08 11.34 3103.68 786.24
+
+# Outline rules read by floorplan.tcl, macros.tcl, pins.tcl and the checks
 export LFVA_UTILIZATION    = 0.53
 export LFVA_ASPECT         = 4.0
 export LFVA_CORE_MARGIN    = 10.08

@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------
 
 DEF         ?= build/lfva/final/lfva.def
+SYNTH_DEF   ?= build/lfva/synth/lfva.def
 ODB         ?= build/lfva/final/lfva.odb
 GDS         ?= build/lfva/final/lfva.gds
 NETLIST     ?= build/lfva/final/lfva.v
@@ -37,7 +38,7 @@ LAYOUT_ENV    = DEF=$(DEF) ODB=$(ODB) SDC=$(SDC) SPEF_DIR=$(SPEF_DIR) \
 # ----------------------------------------------------------------------
 
 check-floorplan:
-	DEF=$(DEF) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_STAGE=$(SCAN_STAGE) \
+	DEF=$(DEF) SYNTH_DEF=$(SYNTH_DEF) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_STAGE=$(SCAN_STAGE) \
 	  $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
 
 check-topmetal2:

@@ -98,3 +98,13 @@ min    = 117.5
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 9
+
+# ----------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------
+
+# Die of 3,113.76 x 797.58 um, sized for 53% utilization with the macros
+# counted, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 2483500

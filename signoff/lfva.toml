@@ -116,7 +116,7 @@ name    = "floorplan_turned_sram"
 build   = 'sed -i -E "/u_lane0[^ ]*u_sram_lo[^ ]* RM_IHPSG13_/s/\) N ;/) S ;/" build/lfva/final/lfva.def'
 command = "make check-floorplan"
 says    = "u_sram_lo R180"
-needs   = ["build/lfva/final/lfva.def"]
+needs   = ["build/lfva/final/lfva.def", "build/lfva/synth/lfva.def"]
 
 [[fault]]
 name    = "clocks_stopped_clk"

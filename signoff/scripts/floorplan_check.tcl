@@ -6,6 +6,9 @@
 set util_min      50.0
 set util_max      58.0
 set util_start    53
+set util_band     0.5
+set aspect        4.0
+set aspect_band   0.01
 set macro_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_count   6
 set chain_count   8
@@ -36,6 +39,7 @@ proc um {dbu} {
 # ----------------------------------------------------------------------
 
 set def_file   [env_or DEF ""]
+set synth_def  [env_or SYNTH_DEF build/lfva/synth/lfva.def]
 set scan_stage [env_or SCAN_STAGE stitched]
 
 title "Inputs"
@@ -50,6 +54,7 @@ if {$scan_stage ni {stitched unstitched}} {
 }
 set lef_files [lef_files]
 puts "  DEF          $def_file"
+puts "  netlist DEF  $synth_def"
 puts "  settings     [env_or FLOW_CONFIG flow/config.mk]"
 puts "  scan stage   $scan_stage"
 foreach lef $lef_files {
@@ -188,7 +193,86 @@ puts [format "  %-22s %12d" "fill and decap cells" $filler_count]
 item placed [expr {[llength $unplaced] == 0}] \
   "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
 item utilization [expr {$utilization >= $util_min && $utilization <= $util_max}] \
-  [format "%.1f%% with macros, wanted %.0f to %.0f%%" $utilization $util_min $util_max]
+  [format "%.1f%% with macros after repair, wanted %.0f to %.0f%%" $utilization $util_min $util_max]
+
+# ----------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------
+
+title "Outline"
+
+proc box_text {box} {
+  return [format "%.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc same_box {box setting} {
+  if {[llength $setting] != 4} {
+    return 0
+  }
+  foreach value $setting {
+    if {![string is double -strict $value]} {
+      return 0
+    }
+  }
+  lassign $setting x0 y0 x1 y1
+  return [expr {abs([um [$box xMin]] - $x0) < 0.005 && abs([um [$box yMin]] - $y0) < 0.005
+                && abs([um [$box xMax]] - $x1) < 0.005 && abs([um [$box yMax]] - $y1) < 0.005}]
+}
+
+set die_setting  [flow_setting DIE_AREA 0]
+set core_setting [flow_setting CORE_AREA 0]
+item die_outline [same_box $die $die_setting] \
+  "die [box_text $die], DIE_AREA '$die_setting'"
+item core_outline [same_box $core $core_setting] \
+  "core [box_text $core], CORE_AREA '$core_setting'"
+
+set core_aspect [expr {double([$core dx]) / [$core dy]}]
+item aspect [expr {abs($core_aspect - $aspect) <= $aspect * $aspect_band}] \
+  [format "core %.3f:1, wanted %.1f:1 within %.0f%%" $core_aspect $aspect [expr {100 * $aspect_band}]]
+
+# The floorplan's utilization is that of the synthesized netlist, before
+# scan flops, taps and the flow's buffers, with the macros counted.
+proc netlist_area {def_path} {
+  set area 0.0
+  set count 0
+  set missing {}
+  set in_components 0
+  set file [open $def_path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*COMPONENTS\s} $line]} {
+      set in_components 1
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        lappend missing $master_name
+        continue
+      }
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr count
+    }
+  }
+  close $file
+  return [list $area $count [lsort -unique $missing]]
+}
+
+if {![file exists $synth_def]} {
+  item floorplan_utilization 0 "no synthesized netlist DEF at $synth_def"
+} else {
+  lassign [netlist_area $synth_def] netlist_area netlist_count unknown
+  if {$netlist_count == 0 || [llength $unknown] > 0} {
+    item floorplan_utilization 0 "$netlist_count instances read from $synth_def, unknown masters: [lrange $unknown 0 4]"
+  } else {
+    set start [expr {100.0 * $netlist_area / $core_area}]
+    item floorplan_utilization [expr {abs($start - $util_start) <= $util_band}] \
+      [format "%.1f%% (%d instances, %.0f um2 with macros), wanted %.0f%% within %.1f" \
+         $start $netlist_count $netlist_area $util_start $util_band]
+  }
+}
 
 # ----------------------------------------------------------------------
 # Macros
