@@ -12,6 +12,7 @@ CONFIG  := signoff/lfva.toml
 
 include flow/flow.mk
 include signoff/checks.mk
+include formal/formal.mk
 
 .PHONY: help cases check-cases function early ci signoff picture clean
 
@@ -19,6 +20,7 @@ help:
 	@echo "cases        regenerate tests/cases from the C model"
 	@echo "check-cases  regenerate into build/ and compare with the committed cases"
 	@echo "function     sign-off function checks on the RTL (lock, design, bench, coverage, mutants)"
+	@echo "formal       proof that mutant 106 equals the design, and its failing counterpart"
 	@echo "synth floorplan place cts route final eco   layout stages"
 	@echo "early        constraints and taps on the placed layout"
 	@echo "ci           what CI runs on every landing"
@@ -65,7 +67,7 @@ early: place
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS = check-cases function place equivalence early ci-floorplan
+CI_STEPS = check-cases function formal place equivalence early ci-floorplan
 
 ci:
 	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
