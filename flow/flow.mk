@@ -31,7 +31,7 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final handoff FORCE
+.PHONY: synth floorplan place cts route eco final handoff handoff-readback FORCE
 FORCE:
 
 synth:     $(STAMPS)/synth.done
@@ -265,3 +265,28 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
 	    HANDOFF_CORNER=$(corner) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(LAYOUT) $(FLOW_DIR)/handoff_corner.tcl > $(HANDOFF)/$(corner).log &&) true
 	touch $@
+
+# ----------------------------------------------------------------------
+# Hand-off views read back: abstract and timing views by corner
+# ----------------------------------------------------------------------
+
+READBACK = $(LFVA_BUILD)/readback
+READBACK_RUN = HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) LFVA_SDC=$(SDC_FILE) \
+               FINAL_DEF=$(LFVA_BUILD)/final/lfva.def FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb \
+               $(LAYOUT) $(FLOW_DIR)/handoff_readback.tcl
+
+# Each view and each corner is read in a session of its own.
+handoff-readback: $(STAMPS)/handoff.done
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	READBACK_STEP=abstract $(READBACK_RUN) > $(READBACK)/abstract.log; status=$$?; \
+	    cat $(READBACK)/abstract.rpt || tail -20 $(READBACK)/abstract.log; \
+	    test $$status -eq 0 -a -s $(READBACK)/abstract.rpt
+	$(foreach corner,$(CORNERS),READBACK_STEP=view HANDOFF_CORNER=$(corner) $(READBACK_RUN) \
+	    > $(READBACK)/view_$(corner).log || { tail -20 $(READBACK)/view_$(corner).log; exit 1; }; \
+	    cat $(READBACK)/arcs_$(corner).rpt &&) true
+	$(foreach corner,$(CORNERS),READBACK_STEP=block HANDOFF_CORNER=$(corner) $(READBACK_RUN) \
+	    > $(READBACK)/block_$(corner).log || { tail -20 $(READBACK)/block_$(corner).log; exit 1; } &&) true
+	READBACK_STEP=table $(READBACK_RUN) > $(READBACK)/table.log; status=$$?; \
+	    cat $(READBACK)/timing.rpt || tail -20 $(READBACK)/table.log; \
+	    test $$status -eq 0 -a -s $(READBACK)/timing.rpt
