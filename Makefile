@@ -11,22 +11,28 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/lfva.toml
 
 include flow/flow.mk
+include flow/clocks.mk
 include signoff/checks.mk
 include formal/formal.mk
+include flow/ir.mk
 
-.PHONY: help cases check-cases function early ci signoff picture clean
+.PHONY: help cases check-cases function early ci signoff reports summary picture clean
 
 help:
-	@echo "cases        regenerate tests/cases from the C model"
-	@echo "check-cases  regenerate into build/ and compare with the committed cases"
-	@echo "function     sign-off function checks on the RTL (lock, design, bench, coverage, mutants)"
-	@echo "formal       proof that mutant 106 equals the design, and its failing counterpart"
-	@echo "synth floorplan place cts route final eco   layout stages"
-	@echo "early        constraints and taps on the placed layout"
-	@echo "ci           what CI runs on every landing"
-	@echo "signoff      every level from a clean build to GDS, then the sign-off run and own checks"
-	@echo "handoff      GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
-	@echo "picture      the README's layout picture, doc/lfva_layout.png, from the final DEF"
+	@echo "cases              regenerate tests/cases from the C model"
+	@echo "check-cases        regenerate into build/ and compare with the committed cases"
+	@echo "function           sign-off function checks on the RTL (lock, design, bench, coverage, mutants)"
+	@echo "formal             proof that mutant 106 equals the design, and its failing counterpart"
+	@echo "synth ... final    layout stages synth, floorplan, place, cts, route, eco, final"
+	@echo "early              constraints and taps on the placed layout"
+	@echo "ci                 what CI runs on every landing"
+	@echo "signoff            a clean build to GDS, the sign-off run, own checks, final equivalence,"
+	@echo "                   proofs and the run record's reports"
+	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "handoff-readback   the hand-off views read back against the final layout"
+	@echo "clock-tree-report  clock buffers by level, insertion delay and clock power"
+	@echo "ir-estimate        static IR drop with the supply where chip straps cross"
+	@echo "picture            the README's layout picture, doc/lfva_layout.png, from the final DEF"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -87,12 +93,32 @@ ci-floorplan: place
 # Sign-off from a clean build
 # ----------------------------------------------------------------------
 
+# The sign-off command's run is followed by the project's own checks,
+# the equivalence of the final netlist, and the figures of the run record.
+# Each step's log is kept in build/checks, and every step runs even when
+# one before it fails.
+SIGNOFF_STEPS = checks equivalence-final formal reports summary
+
+# Figures for the run record and the integration notes, from the final
+# layout and the sign-off run's power and parasitics
+reports: clock-tree-report ir-estimate handoff-readback
+
+summary:
+	RUN_DIR=build/signoff/lfva CHECK_LOGS=build/checks $(PYTHON) flow/run_summary.py
+
 signoff:
 	rm -rf build/lfva build/signoff build/checks
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva ; \
-	    status=$$?; $(MAKE) --no-print-directory -k checks; checks=$$?; \
-	    test $$status -eq 0 -a $$checks -eq 0
+	mkdir -p build/checks
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva 2>&1 | tee build/checks/signoff.log; \
+	    failed=$$(( $${PIPESTATUS[0]} != 0 )); \
+	    for step in $(SIGNOFF_STEPS); do \
+	        $(MAKE) --no-print-directory -k $$step 2>&1 | tee build/checks/$$step.log; \
+	        if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
+	        else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	    done; \
+	    grep -h "^SIGNOFF" build/checks/signoff.log; \
+	    test $$failed -eq 0
 
 # ----------------------------------------------------------------------
 # Layout picture of the README
