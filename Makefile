@@ -16,7 +16,7 @@ include signoff/checks.mk
 include formal/formal.mk
 include flow/ir.mk
 
-.PHONY: help cases check-cases function early ci signoff reports summary picture clean
+.PHONY: help cases check-cases function early ci signoff reports summary capture-timing picture clean
 
 help:
 	@echo "cases              regenerate tests/cases from the C model"
@@ -32,6 +32,7 @@ help:
 	@echo "handoff-readback   the hand-off views read back against the final layout"
 	@echo "clock-tree-report  clock buffers by level, insertion delay and clock power"
 	@echo "ir-estimate        static IR drop with the supply where chip straps cross"
+	@echo "capture-timing     timing of the scan capture mode with the sign-off timing checks"
 	@echo "picture            the README's layout picture, doc/lfva_layout.png, from the final DEF"
 
 # ----------------------------------------------------------------------
@@ -101,7 +102,24 @@ SIGNOFF_STEPS = checks equivalence-final formal reports summary
 
 # Figures for the run record and the integration notes, from the final
 # layout and the sign-off run's power and parasitics
-reports: clock-tree-report ir-estimate handoff-readback
+reports: clock-tree-report ir-estimate handoff-readback capture-timing
+
+# The capture mode of a scan test (scan_mode high, scan_en low) is not one
+# of the sign-off modes, and the locked limits give no clock or port
+# figures for it. A copy of the configuration with the mode added times it
+# with the sign-off command's timing checks; its SDC check would fail for
+# want of those figures, so it is left out here.
+CAPTURE_CHECKS = slack,clocks,constrained,crossings,exceptions
+
+capture-timing: final
+	rm -rf build/capture build/signoff/capture
+	mkdir -p build/capture
+	awk '{ print } /^sdc  = \["constraints\/lfva_shift.sdc"\]/ { \
+	        print ""; print "[[mode]]"; print "name = \"capture\""; \
+	        print "sdc  = [\"constraints/lfva_capture.sdc\"]" }' $(CONFIG) \
+	    | sed 's/^modes  = \["shift"\]/modes  = ["shift", "capture"]/' > build/capture/lfva.toml
+	test $$(grep -c -e "^name = \"capture\"" -e "lfva_capture.sdc" -e "\"shift\", \"capture\"" build/capture/lfva.toml) -eq 3
+	$(SIGNOFF) run build/capture/lfva.toml -j $(JOBS) --only $(CAPTURE_CHECKS) --out build/signoff/capture
 
 summary:
 	RUN_DIR=build/signoff/lfva CHECK_LOGS=build/checks $(PYTHON) flow/run_summary.py
