@@ -429,6 +429,7 @@ Mode        scan_en   scan_mode  Use
 ==========  ========  =========  =================================================
 func        0         0          normal operation
 shift       1         1          scan shift at 25 MHz on both clocks
+capture     0         1          capture cycle of a scan test at 25 MHz
 ==========  ========  =========  =================================================
 
 Full scan uses 8 chains from scan_in[i] to scan_out[i], none of which mixes the
@@ -440,6 +441,11 @@ keep working, with both resets acting directly. A macro read in this mode
 returns whatever its outputs hold, and a beat accepted in it advances the
 writer's count but is not stored. A macro access must lie at least 8 cycles
 from a change of scan_mode.
+
+The sign-off modes are func and shift. The capture mode has constraints of
+its own at the shift frequency and is timed with the sign-off command's timing
+checks in a copy of the configuration (``make capture-timing``), since the
+locked limits give no clock or port figures for it.
 
 9 Floorplan
 ===========
@@ -520,17 +526,21 @@ No pin lies above a macro, because Metal1 to Metal4 are blocked there. The
 pins are placed as listed below.
 
 =====  ==================================================  ========  =========================================
-Edge   Ports                                               Layer     Position
+Edge   Ports                                               Layer     Position (die x or y, um)
 =====  ==================================================  ========  =========================================
-North  tile_data, tile_valid, tile_sof, tile_eol,          Metal4    over the control strip, 3 um pitch
-       tile_ready (132 pins)
-South  tcon_frame, tcon_line, tcon_pixel, tcon_valid       Metal4    east end of the control strip
-South  tcon_rgb[23:16], [15:8], [7:0]                      Metal4    channel west of the u_sram_hi of lane
-                                                                     0, 1 and 2
-West   s_axi_*, clk, rst_n, s_axi_aclk, s_axi_aresetn,     Metal3    clocks and resets near the middle
-       scan_* (120 pins)
+North  tile_data, tile_valid, tile_sof, tile_eol,          Metal4    over the control strip, x 203.52 to
+       tile_ready (132 pins)                                         455.04, 1.92 um pitch
+South  tcon_frame, tcon_line, tcon_pixel, tcon_valid       Metal4    east end of the control strip, x 449.28
+                                                                     to 455.04
+South  tcon_rgb[23:16], [15:8], [7:0]                      Metal4    channel east of the macros of lane 0, 1
+                                                                     and 2, from x 1,261.44, 2,238.72 and
+                                                                     3,058.56 at 1.92 um pitch
+West   s_axi_*, clk, rst_n, s_axi_aclk, s_axi_aresetn,     Metal3    y 1.68 to 794.64, clocks and resets
+       scan_* (120 pins)                                             from y 403.20 to 599.76
 East   none
 =====  ==================================================  ========  =========================================
+
+The integration notes list every pin with its position.
 
 9.4 Routing layers
 ------------------
@@ -557,8 +567,9 @@ Layer       Direction  Width     Pitch                            Use
 Metal1      E-W        0.44 um   every row (3.78 um)              cell rails
 Metal5      E-W        2.0 um    6 pairs a macro, 30 um apart     macro grid, crossing the macros' Metal4
                                                                   supply pins
-TopMetal1   N-S        2.2 um    a VDD and a VSS strap every      block supply pins, over cells and macros
-                                 75.6 um, 37.8 um apart
+TopMetal1   N-S        3.0 um    a VSS and a VDD strap every      block supply pins, over cells and macros
+                                 75.6 um, 8.0 um centre to
+                                 centre
 ==========  =========  ========  ===============================  ============================================
 
 Stacked vias join the Metal1 rails to TopMetal1 at every crossing. Over each
@@ -573,9 +584,12 @@ cover the array. VDD! and VDDARRAY! both connect to VDD.
 
 The limit of the specification is a static drop of 3% per rail, which is 36 mV
 of the 1.2 V supply at the typical corner. In a hierarchy the limit is shared
-out between the levels, because their drops add. This block is hardened flat
-as one level, so the whole 36 mV belongs to its grid, measured from the
-TopMetal1 pins to the supply pins of the cells and macros.
+out between the levels, because their drops add. The block is hardened flat,
+and sign-off holds its own grid, fed over every TopMetal1 pin, to the whole
+36 mV. The chip's grid and package come on top of it, so the project gives
+the block one third, 12 mV, from the TopMetal1 straps to the supply pins of the
+cells and macros, and leaves 24 mV to the chip. The integration notes give the
+block's drop with the supply only where chip straps cross it.
 
 The estimate below rests on a power of about 40 mW at the typical corner. The
 macros take about 16 mW of it (69 pJ a read from their Liberty, one read on
@@ -749,8 +763,10 @@ South  28      24 tcon_rgb, tcon_valid, tcon_frame, tcon_line, tcon_pixel
 East   0
 =====  ======  ================================================================
 
-The 132 north pins need 396 um at a 3 um pitch, which the 400 um control strip
-holds. The west edge holds its 120 pins at a pitch of about 7 um.
+The 132 north pins were planned at a 3 um pitch over 396 um. The pin placer
+set them 1.92 um apart (four Metal4 tracks) over 251.5 um of the control
+strip, nearer the lanes. The west edge holds its 120 pins at a pitch of at
+least 1.68 um over its whole height.
 
 12.4 Cloned registers
 ---------------------

@@ -11,8 +11,8 @@ ir-chip-straps
 
 The power grid of the lfva block ends in vertical TopMetal1 straps, 41 for
 VDD and 41 for VSS, 3 um wide at a pitch of 75.6 um over the full die height
-of 797.58 um. Four short straps over the east macros (x = 3070.34 and
-3081.74 um) do not reach the die edge. TopMetal2 belongs to the chip, whose
+of 797.58 um. Four short straps at the east end (x = 3070.34 and
+3081.74 um), beside the macro rows of lane 2, do not reach the die edge. TopMetal2 belongs to the chip, whose
 horizontal straps cross the block and drop onto the TopMetal1 straps. The
 IR check of the sign-off command feeds every TopMetal1 strap along its whole
 length, which is the best case. This run estimates the static drop with the
@@ -44,7 +44,7 @@ as ideal at each crossing. In the ends model each strap that reaches the
 die edge is fed at its north and south ends only. In the crossing models
 horizontal chip straps run at a given pitch, the first half a pitch above
 the south edge, and a source is placed wherever one crosses a strap of the
-rail. The short straps over the east macros get sources only from crossing
+rail. The short straps at the east end get sources only from crossing
 lines. The chip places its straps without regard to the block, so every
 pitch from 100 um to the die height was also solved at four offsets (0,
 1/4, 1/2 and 3/4 of the pitch) and judged at the worst. Because an added
@@ -128,6 +128,6 @@ The following was not modelled:
 - workloads other than that of the sign-off power run, and electromigration.
 
 The offsets and heights are sampled, which is why the worst figure at 700
-um lies above that at 797.58 um. The short straps over the east macros get
+um lies above that at 797.58 um. The short straps at the east end get
 no source in the ends model. Sources are squares of one strap width and do
 not follow the footprint of a real TopVia2 array.

@@ -1,0 +1,562 @@
+.. ======================================================================
+.. integration.rst  Adze-LFVA integration datasheet for the chip
+.. ======================================================================
+
+==========================================
+Adze-LFVA integration
+==========================================
+
+Adze-LFVA is a flat hard block on IHP SG13G2. It is placed in the strip
+between the frame fetcher on its north side and the timing controller on its
+south side, takes view tiles from the fetcher and panel strobes from the
+controller, and returns one RGB pixel for each pixel strobe 9 cycles later. Its
+settings are written over an AXI4-Lite port on the west edge. The chip takes it
+as the views that ``make handoff`` writes (section 7). The function and the
+ports are given in the specification and the interface description, and only
+what the chip needs to place, supply, time and test the block is given here.
+
+Every figure names the run it comes from. Unless a table says otherwise, that
+is the run signoff-final: the layout that ``make signoff`` built from a clean
+build on commit ff5fddb, signed off again unchanged on commit 8eb44b6. The
+project's own checks named below ran on that layout and on the sign-off
+run's parasitics. Coordinates are in um from the south-west corner of the die,
+with the block placed in orientation N.
+
+1 Block and abstract
+====================
+
+1.1 Outline
+-----------
+
+The outline and the macros of signoff-final are given below.
+
+===========================  ===================================================
+Item                         Value
+===========================  ===================================================
+Die                          3,113.76 x 797.58 um (2.483 mm2), 3.9:1
+Core                         10.08, 11.34 to 3,103.68, 786.24
+Macros                       six RM_IHPSG13_1P_512x64_c2_bm_bist
+u_sram_lo of lane 0, 1, 2    x 466.77, 1,364.64, 2,262.51, y 594.90 to 786.24,
+                             orientation R0
+u_sram_hi of lane 0, 1, 2    same x, y 11.34 to 202.68, orientation MX
+Macro width                  784.48 um, with a halo of 10 um
+Pins                         132 north, 28 south, 120 west, none east
+===========================  ===================================================
+
+1.2 Signal pins
+---------------
+
+Every signal pin is a Metal4 or Metal3 shape on the die edge, 0.20 um wide and
+0.72 um deep. The north and south pins are on Metal4, centred 0.36 um inside
+the edge (y 797.22 and y 0.36), and the west pins on Metal3 (x 0.36). No pin
+lies above a macro. The pins are grouped by interface below (signoff-final).
+
+==============  ===============================  ==============  ====  =====  ======  ======================  ========
+Interface       Ports                            Direction       Pins  Edge   Layer   Span (um)               Pitch
+==============  ===============================  ==============  ====  =====  ======  ======================  ========
+Tile stream     tile_data[127:0], tile_valid,    in, but         132   North  Metal4  x 203.52 to 455.04      1.92
+                tile_sof, tile_eol, tile_ready   tile_ready out
+Panel strobes   tcon_frame, tcon_line,           in, but         4     South  Metal4  x 449.28 to 455.04      1.92
+                tcon_pixel, tcon_valid           tcon_valid out
+Pixel, lane 0   tcon_rgb[23:16]                  out             8     South  Metal4  x 1,261.44 to 1,274.88  1.92
+Pixel, lane 1   tcon_rgb[15:8]                   out             8     South  Metal4  x 2,238.72 to 2,252.16  1.92
+Pixel, lane 2   tcon_rgb[7:0]                    out             8     South  Metal4  x 3,058.56 to 3,072.00  1.92
+AXI4-Lite       s_axi_* but the clock and reset  in and out      98    West   Metal3  y 1.68 to 794.64        1.68 min
+Clocks, resets  clk, s_axi_aclk, rst_n,          in              4     West   Metal3  y 403.20 to 599.76
+                s_axi_aresetn
+Scan            scan_en, scan_mode,              in, but         18    West   Metal3  y 221.76 to 665.28      1.68 min
+                scan_in[7:0], scan_out[7:0]      scan_out out
+==============  ===============================  ==============  ====  =====  ======  ======================  ========
+
+The tile pins stand over the control strip, the strobe pins at its east end,
+and each lane's tcon_rgb byte in the channel east of that lane's macros. On the
+west edge clk is at y 403.20, s_axi_aclk at 482.16, rst_n at 566.16 and
+s_axi_aresetn at 599.76, and the AXI and scan pins are interleaved. Along an
+edge the pins follow the pin placer's order, not the bit order (tile_data[9]
+follows tile_eol, for example), so the position of every pin is taken
+from the pin list, Adze-LFVA pin positions, which is generated from the LEF
+abstract.
+
+1.3 Supply pins
+---------------
+
+The supply pins are TopMetal1 straps that run north to south over cells and
+macros alike, and every strap is a pin over its whole length. The block has no
+ring. The straps of signoff-final are described below.
+
+===========================  ===================================================
+Item                         Value
+===========================  ===================================================
+Width                        3.0 um
+Pitch of each net            75.6 um
+VSS to VDD                   8.0 um centre to centre, 5.0 um apart
+Full-height straps           41 VSS and 41 VDD, y 0 to 797.58
+First strap                  VSS, x 22.18 to 25.18
+First VDD strap              x 30.18 to 33.18
+Last full-height VSS strap   x 3,046.18 to 3,049.18
+Last full-height strap       VDD, x 3,054.18 to 3,057.18
+East end, VDD                x 3,068.84 to 3,071.84, y 11.12 to 219.87 and
+                             581.49 to 786.87
+East end, VSS                x 3,080.24 to 3,083.24, y 10.71 to 216.09 and
+                             577.71 to 786.46
+===========================  ===================================================
+
+The two short straps of each net at the east end lie beside the macro rows of
+lane 2. The macros' own supplies (VDD!, VDDARRAY! and VSS!) are joined to VDD
+and VSS inside the block.
+
+1.4 Blockages and TopMetal2
+---------------------------
+
+The LEF abstract obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and
+TopMetal1 over the whole outline, because it is written with the occupied
+layers bloated. Chip wires can therefore cross the block only on TopMetal2,
+and TopVia2 can land only on the supply straps. TopMetal2 above the block
+belongs to the chip: the block draws no shape on it (the project's TopMetal2
+check, 0 shapes in the GDS of signoff-final), and the chip may run its supply
+straps and signals there.
+
+2 Power
+=======
+
+2.1 Connection to the chip grid
+-------------------------------
+
+The chip's TopMetal2 straps run east to west across the block, over the
+TopMetal1 straps, and must connect to them through TopVia2 wherever a strap of
+one net crosses a strap of the same net. Each crossing is 3.0 um wide, which bounds
+the via array, and a strap of the other net lies 5.0 um beside it. Since the
+straps are pins over their full length, the chip straps may cross at any y.
+The block needs no other supply connection.
+
+The supply is 1.2 V at the typical corner. The workload of the testbench
+(+test=workload) draws 32.33 mW there, about 27 mA, of which the macros take
+5.54 mW (signoff-final).
+
+2.2 Static IR drop
+------------------
+
+The limit is a static drop of 3% per rail, 36 mV of the 1.2 V supply at the
+typical corner, for the block, the chip grid and the package together. The
+project allocates one third of it, 12 mV, to the block from its TopMetal1
+straps down to the cell pins, and the chip keeps 24 mV for its own grid, its
+TopVia2 cuts and the package (run ir-chip-straps). Note that the
+specification, section 10.2, gave the whole 36 mV to the block's grid.
+
+Sign-off feeds the supply over every TopMetal1 strap along its whole length,
+which is the best case. The estimates of the run ir-chip-straps place ideal
+sources on the straps only where chip straps could feed the block, with the
+grid above TopMetal1 taken as ideal, on a layout identical to that of
+signoff-final (commit 7910c9c). The figures are listed below.
+
+=============================================  ========  ========  =========  ===================
+Sources                                        VDD (mV)  VSS (mV)  Of 12 mV   Run
+=============================================  ========  ========  =========  ===================
+Every TopMetal1 strap, whole length            0.505     0.489     4%         signoff-final
+North and south ends of each strap only        1.241     1.222     10%        ir-chip-straps,
+                                                                              estimate
+Chip straps every 200 um, the first 100 um     0.697     0.671     6%         ir-chip-straps,
+above the south edge                                                          estimate
+Chip straps every 400 um, the first 200 um     0.880     0.854     7%         ir-chip-straps,
+above the south edge                                                          estimate
+One chip strap, along the north edge           3.083     3.049     26%        ir-chip-straps,
+                                                                              estimate
+=============================================  ========  ========  =========  ===================
+
+Since the chip places its straps without regard to the block, the run also
+solved each pitch at four offsets. The worst of both rails was 0.697 mV at a
+pitch of 200 um, 1.252 mV at 400 um and 2.063 mV at 797.58 um. Every model
+keeps the block within its 12 mV. The widest chip strap pitch that does so is
+the die height, 797.58 um, which is set by the geometry and not by the drop,
+because a wider pitch can miss the block. At any pitch up to the die height
+the worst case is a single chip strap along one edge (3.08 mV), with the worst
+node near the opposite edge at x 284 um. The worst nodes of signoff-final lie
+at (2,115.39, 385.23) on VDD and (1,789.97, 427.47) on VSS. Every figure is
+static, at the workload power, and leaves out the package and the chip grid.
+
+3 Clocks and timing
+===================
+
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. The chip may
+run them from unrelated sources and must not time paths between them. Their
+periods in each mode are given below (constraints of the func and shift
+modes).
+
+============  =====================  ======  ========  =================================
+Clock         func                   shift   Domain    Sinks (signoff-final)
+============  =====================  ======  ========  =================================
+clk           8.51 ns (117.5 MHz)    40 ns   core      2,476 flops and 6 macro clock pins
+s_axi_aclk    17.02 ns (58.75 MHz)   40 ns   register  298 flops
+============  =====================  ======  ========  =================================
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on both clocks, and the
+derates are 5%, early and late, on cells and nets. Timing was signed off at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C for the
+cells, -55 C for the macros' fast model). Both clocks must run while either
+reset is low (section 4.1).
+
+3.2 Insertion delay
+-------------------
+
+Each clock has a tree of its own inside the block, built from its pin, with
+898 buffers in all, and clk feeds six clock gates with a tree behind each. The
+insertion delay is given below in ns, without the derates, with the skew over
+the flops and the largest slew at them (run clock-tree, on the layout and
+parasitics of signoff-final). The mean flop arrival is the one that the port
+budgets count from (section 3.3). The macros' clock pins take an earlier tap
+of the tree, for their hold times.
+
+============  ======  =========================  ======  ================  =======
+Clock         Corner  Flops, min / mean / max    Skew    SRAM clock pins   Slew
+============  ======  =========================  ======  ================  =======
+clk           slow    1.425 / 1.499 / 1.601      0.176   0.702 to 0.745    0.100
+clk           fast    0.595 / 0.637 / 0.700      0.105   0.302 to 0.354    0.042
+s_axi_aclk    slow    0.570 / 0.586 / 0.605      0.035                     0.080
+s_axi_aclk    fast    0.248 / 0.256 / 0.265      0.016                     0.034
+============  ======  =========================  ======  ================  =======
+
+With the 5% late derate of the constraints, the project's clock report gives a
+clk skew of 0.184 ns at slow and 0.110 ns at fast (signoff-final).
+
+The Liberty models hold the tree inside their arcs and give it as the clock
+pins' max_clock_tree_path, 1.40 ns on clk at slow and 0.63 ns at fast (run
+handoff-readback). A chip that times the block through its models must bring
+the clock to the block's pin earlier than to its own registers by that
+latency. The min_clock_tree_path of clk (0.54 ns at slow) is the macros' early
+tap and not the spread of the flops.
+
+3.3 Port budgets
+----------------
+
+Each port's budget is an external delay on the clock of its interface, and it
+counts from the mean arrival of that clock at the block's registers, not from
+the clock pin. In the hand-off constraints that reference is the clock pin of
+the register nearest the mean at every corner
+(``u_lane0.u_weight.g_tap[0].horner_2[10]$_DFF_P_`` for clk and
+``u_regs.kx_q[22]$_DFFE_PP_`` for s_axi_aclk). Seen from the clock pin of the
+block, every time below is later by the mean flop arrival of section 3.2, so a
+tile input must arrive at slow no later than about 1.499 + 3.8 = 5.3 ns after the
+clk edge at the pin.
+
+What the chip must meet at each input in the func mode is listed below, in
+ns from the clock edge at the reference register. An input must arrive no
+later than its latest arrival and must not change before its earliest change.
+
+==============================================  ===========  ======  =========  ========  =======
+Inputs                                          Clock        Period  Latest     Earliest  Inside
+                                                                     arrival    change    budget
+==============================================  ===========  ======  =========  ========  =======
+tile_data[127:0], tile_valid, tile_sof,         clk          8.51    3.8        0         4.46
+tile_eol
+tcon_frame, tcon_line, tcon_pixel               clk          8.51    3.4        0         4.86
+s_axi_* inputs                                  s_axi_aclk   17.02   8.5        0         8.27
+scan_in[7:1]                                    clk          8.51    4.25       0         4.01
+scan_in[0]                                      s_axi_aclk   17.02   4.25       0         12.52
+scan_en                                         clk,         8.51,   4.25       0         4.01,
+                                                s_axi_aclk   17.02                        12.52
+==============================================  ===========  ======  =========  ========  =======
+
+What the block delivers at each output in the func mode is listed below. An
+output is valid by its valid time and holds its old value at least until the
+edge at the reference register, which leaves the chip the time in the last
+column from the pin to its capturing register, setup included.
+
+==============================================  ===========  ======  =========  ========  =======
+Outputs                                         Clock        Period  Valid by   Held to   Left to
+                                                                                          the chip
+==============================================  ===========  ======  =========  ========  =======
+tile_ready                                      clk          8.51    4.46       0         3.8
+tcon_rgb[23:0], tcon_valid                      clk          8.51    4.86       0         3.4
+s_axi_* outputs                                 s_axi_aclk   17.02   8.27       0         8.5
+scan_out[7:1]                                   clk          8.51    4.01       0         4.25
+scan_out[0]                                     s_axi_aclk   17.02   12.52      0         4.25
+==============================================  ===========  ======  =========  ========  =======
+
+The inside budget is the period less the outside budget and the 0.25 ns
+uncertainty. In the shift mode every port has 20 ns outside on 40 ns clocks,
+which leaves 19.75 ns inside. The budgets assume an sg13g2_buf_4 driving each
+input, an sg13g2_buf_8 driving each clock pin and 20 fF on each output. A
+larger load slows an output by the tables of the Liberty model. tile_ready,
+tcon_valid, tcon_rgb and the AXI ready and valid outputs come from
+registers. Timing at every port was met at every corner in
+signoff-final.
+
+3.4 Asynchronous inputs and crossings
+-------------------------------------
+
+rst_n, s_axi_aresetn and scan_mode have no budget. Each counts from its
+domain's clock with no external delay (rst_n and scan_mode from clk,
+s_axi_aresetn from s_axi_aclk), and its path from the pin to the first
+register is bounded to 8.51 ns with the clock latency ignored. Hold and
+removal are not checked from them, so the chip may assert and release the
+resets at any time (section 4.1). scan_mode is static while a mode lasts.
+
+Inside the block, every path from one clock to the other is bounded to
+8.51 ns (one clk period) with the clock latency ignored, and has no hold
+check. Sign-off found 588 crossings in signoff-final, listed below. Apart from
+the asynchronous inputs above, no crossing reaches a port, so the chip has
+none of its own to constrain.
+
+===============================================  ======  ================================
+Crossing                                         Count   Kind
+===============================================  ======  ================================
+Reset paths of rst_n                             2       reset synchronizer
+Commit request and acknowledge                   2       two-stage synchronizer
+Event requests and acknowledges                  8       two-stage synchronizer
+Staged settings into the lanes' active copies    576     held stable by the commit protocol
+===============================================  ======  ================================
+
+4 Resets, modes and scan
+========================
+
+4.1 Resets
+----------
+
+rst_n resets the core domain and s_axi_aresetn the register domain. Both are
+active low, asynchronous at the pin, and pass a two-stage synchronizer of
+their own domain on assertion and on release, so both clocks must run while
+either reset is low. No order between the two is required: each may be
+asserted and released alone or with the other (specification, section 8.3),
+and the testbench covers each alone and both together. The timing in cycles
+of the domain's own clock is given below (specification, section 8.1).
+
+=========================================  ====================================
+Event                                      Cycles of own clock
+=========================================  ====================================
+Reset low to ports closed                  at most 3
+Reset low to logic in reset                at most 4
+Reset high to logic out of reset           at most 4
+Reset high to ports open                   at most 5
+Minimum time low, each reset               16 clk and 8 s_axi_aclk cycles,
+                                           whichever is longer
+=========================================  ====================================
+
+The synchronizer's first stage can miss the first edge, which adds one cycle
+to each count. The minimum length is 136.16 ns in the func mode and 640 ns in
+the shift mode. A closed port holds tile_ready and tcon_valid low and tcon_rgb
+at zero (rst_n), or every AXI ready and valid output low (s_axi_aresetn).
+
+A reset of one domain alone does what is listed below (specification,
+section 8.3).
+
+================  ==============================================================
+Reset             Effect
+================  ==============================================================
+rst_n alone       The active settings return to their defaults. Counters,
+                  writer and pipeline are cleared and every word is unwritten.
+                  The writer discards beats until one with tile_sof, and the
+                  first tcon_frame after release starts the first frame.
+                  STATUS.CORE_RESET is set after release. Staged settings, a
+                  pending COMMIT and the other STATUS flags stay.
+s_axi_aresetn     The STATUS flags, STAGED and the COMMIT request are cleared,
+alone             and the staged values stay. A COMMIT cut by the reset may or
+                  may not take effect. The core keeps running.
+================  ==============================================================
+
+4.2 Modes
+---------
+
+The modes are set by scan_en and scan_mode as below. Only these three
+combinations are used.
+
+==========  ========  =========  ==========================================  =============
+Mode        scan_en   scan_mode  Use                                         Constraints
+==========  ========  =========  ==========================================  =============
+func        0         0          normal operation                            func, signed
+                                                                             off
+shift       1         1          scan shift, both clocks at 40 ns (25 MHz)   shift, signed
+                                                                             off
+capture     0         1          capture cycle of a scan test, both clocks   capture,
+                                 at 40 ns                                    timed only
+==========  ========  =========  ==========================================  =============
+
+While scan_mode is high, both reset synchronizers are bypassed, so rst_n and
+s_axi_aresetn act directly and must be held high while the chains shift. The
+macros' enables are forced off, so the macros keep their contents, and the
+clock gates pass the clock while scan_en is high. A macro access must lie at
+least 8 cycles from a change of scan_mode. The capture mode is not a
+sign-off mode. Its constraints are timed with the sign-off command's timing
+checks in a copy of the configuration (``make capture-timing``), which found
+no violation in the run named in the README.
+
+4.3 Scan chains
+---------------
+
+Full scan uses 8 chains, each from scan_in[i] to scan_out[i] on the west
+edge, and no chain mixes the two clocks. The chains of signoff-final are
+listed below (the project's floorplan check on the final layout), with the
+time one load takes at 25 MHz. A scan shift simulation through every chain
+passed on the routed netlist.
+
+=======  ===========  ======  ================
+Chain    Clock        Flops   Load at 25 MHz
+=======  ===========  ======  ================
+0        s_axi_aclk   298     11.92 us
+1        clk          354     14.16 us
+2        clk          354     14.16 us
+3        clk          354     14.16 us
+4        clk          353     14.12 us
+5        clk          354     14.16 us
+6        clk          354     14.16 us
+7        clk          353     14.12 us
+=======  ===========  ======  ================
+
+The 2,774 flops of the netlist are all on the chains, so a full load takes
+354 shift cycles. In the shift mode sign-off left 1.339 ns at slow (the
+recovery of the directly acting rst_n) and 0.138 ns of hold at fast.
+
+5 Latency
+=========
+
+The latency is fixed at 9 cycles of clk: a tcon_pixel strobed in cycle s gives
+tcon_valid high, with its tcon_rgb, in cycle s+9. It does not change with
+the data, with a read of an unwritten word, or with an illegal strobe
+(specification, sections 3.2 and 4.2). The timing controller must therefore
+delay its sync and data-enable signals by exactly 9 clk cycles to meet the
+pixels. tcon_rgb is zero in every cycle in which tcon_valid is low.
+
+The latency was measured as listed below.
+
+======================================  ==================  =======  ===============
+Measurement                             Design              Cycles   Run
+======================================  ==================  =======  ===============
+Testbench, workload run                 RTL                 9        signoff-final,
+(+test=workload, every pixel)                                        sign-off bench
+Project's latency check, workload run   RTL                 9        signoff-final
+Project's latency check, workload run   routed netlist      9        signoff-final
+======================================  ==================  =======  ===============
+
+The workload run also gave 117.51 Mpixel/s at 8.51 ns, one pixel per cycle.
+
+6 Clone record
+==============
+
+6.1 Cloned registers
+--------------------
+
+Registers whose loads spread over the three lanes are copied once per lane in
+the RTL, and each copy keeps its own register in the netlist. The loads of each
+before and after cloning are given below, counted through buffers and with the
+scan connections left out (the project's clone record on the routed netlist of
+signoff-final).
+
+=====================================  =======  ============  ==================
+Register                               Copies   Loads as one  Loads of each copy
+                                                register
+=====================================  =======  ============  ==================
+u_strobes.pixel_valid_lane_q           3        9             3
+u_strobes.pixel_read_lane_q            3        72            24
+u_strobes.read_addr_lane_q (9 bits)    3        27 (3 a bit)  1 a bit
+u_strobes.read_zero_lane_q             3        6             2
+u_strobes.line_start_lane_q            3        84            28
+u_strobes.frame_start_lane_q           3        3             1
+u_settings.settings_load_lane_q        3        3             1
+=====================================  =======  ============  ==================
+
+The view index and the fraction are not cloned, since no stage of them showed
+spread loads in placed timing.
+
+6.2 Lane stage slack
+--------------------
+
+The worst setup slack of each lane stage at the slow corner is given below in
+ns (the project's lane-slack check on signoff-final, with the sign-off
+parasitics). The least is 0.813 ns, in the blend of lane 1, which is also the
+block's worst setup slack in the func mode.
+
+==================  =======  =======  =======  =========  ============================
+Stage               Lane 0   Lane 1   Lane 2   Endpoints  Registers
+==================  =======  =======  =======  =========  ============================
+u_select stage 2    6.834    6.549    5.744    12         view_2
+u_weight stage 2    1.577    1.495    1.760    171        fraction_2, horner_2
+u_select stage 3    7.469    7.541    7.277    12         view_3
+u_weight stage 3    1.017    1.180    1.143    234        fraction_3, horner_3
+u_blend stage 7     4.802    4.884    4.723    24         level_7
+u_blend stage 8     7.545    7.532    7.523    24         level_8
+u_blend other       0.906    0.813    0.905    177
+u_phase other       0.931    1.201    0.935    147
+u_select other      1.663    1.646    1.723    489
+u_weight other      1.022    0.955    0.901    144
+other               6.614    5.856    5.848    576
+==================  =======  =======  =======  =========  ============================
+
+7 Hand-off views
+================
+
+7.1 Files
+---------
+
+``make handoff`` writes the views below into ``build/lfva/handoff`` from the
+final layout. The SDC and the LEF come from one session with both corners
+loaded, and each corner's SPEF and Liberty from a session that loads only that
+corner, so that no view takes another corner's delays.
+
+====================  ===========================  ================================================
+File                  Corner and mode              How it is made
+====================  ===========================  ================================================
+``lfva.gds``          layout                       final GDS, merged with the macros' GDS
+``lfva.lef``          abstract                     outline, pins, supply straps and obstructions,
+                                                   written with the occupied layers bloated
+``lfva.v``            netlist                      final netlist with scan chains, no supply
+                                                   connections and no fill cells
+``lfva.sdc``          func                         constraints read on the final layout with the
+                                                   tree built and written flat, port delays with
+                                                   their reference pins
+``lfva_views.sdc``    func                         ``lfva.sdc`` without set_driving_cell, from which
+                                                   the Liberty models are made
+``lfva_slow.spef``    slow (1.08 V, 125 C)         extracted with the kit's single RC model
+``lfva_fast.spef``    fast (1.32 V, -40 C)         extracted with the same model
+``lfva_slow.lib``     slow, func                   timing model of the block on its slow SPEF, with
+                                                   the tree's latency and no source latency
+``lfva_fast.lib``     fast, func                   the same on the fast SPEF, cells at -40 C and the
+                                                   macros' fast model at -55 C
+====================  ===========================  ================================================
+
+The run handoff-readback (commit 7910c9c, the same layout) read the abstract
+back against the final layout and found the outline, all 280 signal pins and
+the supply straps equal. It also timed each Liberty model in a wrapper against
+the block itself. Once the tree latency of section 3.2 was taken off, the
+worst slack of every interface but the resets agreed within -0.051 to
++0.081 ns at slow and -0.029 to +0.035 ns at fast.
+
+7.2 What the views leave out
+----------------------------
+
+The limits of the views are listed below.
+
+====================================  ==========================================================
+Item                                  Limit
+====================================  ==========================================================
+Macros                                The kit's SRAM is a black box to DRC and LVS, which
+                                      checked only its edge and its GDS against the kit's.
+Density                               The kit's density rules were not run.
+Parasitics                            The kit ships one RC set, so the slow and fast SPEF are
+                                      alike (they differ in rounding only). Sign-off scaled wire
+                                      capacitance by 1.12 at slow and 0.88 at fast itself, and
+                                      the views do not. On nominal wires the flow found
+                                      +0.852 ns of setup slack where sign-off found +0.813 ns
+                                      (signoff-final).
+Liberty modes                         The models hold the func mode only. scan_en and scan_mode
+                                      are held at 0 and have no arcs, and the shift and capture
+                                      modes are not modelled.
+Liberty exceptions                    Exceptions with -through or -to are left out, so a model
+                                      may be tight on a path between the clocks. rst_n and
+                                      s_axi_aresetn have a setup arc only, and it is more
+                                      optimistic than the bound inside the block.
+Unused port bits                      s_axi_araddr[1:0], s_axi_awaddr[1:0],
+                                      s_axi_wdata[31:24] and s_axi_wstrb[3] have no load, and
+                                      s_axi_rdata[31:24] is driven by tie cells, so none of
+                                      them has an arc.
+Power                                 The models carry no power data. The workload power of
+                                      section 2.1 leaves out glitches.
+IR drop                               Sign-off fed the supply over every TopMetal1 strap. The
+                                      chip-strap figures of section 2.2 are static estimates
+                                      with the chip grid taken as ideal.
+Equivalence                           The final netlist, scan held off, was proved equal to the
+                                      RTL by the project's own equivalence run. Sign-off's own
+                                      comparison left the partial sums of the blend multipliers
+                                      to 20,000 random cycles.
+====================================  ==========================================================
