@@ -16,10 +16,13 @@ ports are given in the specification and the interface description, and only
 what the chip needs to place, supply, time and test the block is given here.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
-is the run signoff-final: the layout that ``make signoff`` built from a clean
-build on commit ff5fddb, signed off again unchanged on commit 8eb44b6. The
-project's own checks named below ran on that layout and on the sign-off
-run's parasitics. Coordinates are in um from the south-west corner of the die,
+is the run signoff-closure: ``make signoff`` from a fresh clone with an empty
+build folder on commit ab42929, which built the released layout, signed it
+off, and ran on it the project's own checks and the reports of the clock
+tree, the IR estimate, the capture mode and the hand-off read-back, with the
+sign-off run's parasitics and workload power. The records of those reports
+(``runs/clock-tree.rst``, ``runs/ir-chip-straps.rst`` and
+``runs/handoff-readback.rst``) describe their methods. Coordinates are in um from the south-west corner of the die,
 with the block placed in orientation N.
 
 1 Block and abstract
@@ -28,7 +31,7 @@ with the block placed in orientation N.
 1.1 Outline
 -----------
 
-The outline and the macros of signoff-final are given below.
+The outline and the macros of signoff-closure are given below.
 
 ===========================  ===================================================
 Item                         Value
@@ -49,7 +52,7 @@ Pins                         132 north, 28 south, 120 west, none east
 Every signal pin is a Metal4 or Metal3 shape on the die edge, 0.20 um wide and
 0.72 um deep. The north and south pins are on Metal4, centred 0.36 um inside
 the edge (y 797.22 and y 0.36), and the west pins on Metal3 (x 0.36). No pin
-lies above a macro. The pins are grouped by interface below (signoff-final).
+lies above a macro. The pins are grouped by interface below (signoff-closure).
 
 ==============  ===============================  ==============  ====  =====  ======  ======================  ========
 Interface       Ports                            Direction       Pins  Edge   Layer   Span (um)               Pitch
@@ -82,7 +85,7 @@ abstract.
 
 The supply pins are TopMetal1 straps that run north to south over cells and
 macros alike, and every strap is a pin over its whole length. The block has no
-ring. The straps of signoff-final are described below.
+ring. The straps of signoff-closure are described below.
 
 ===========================  ===================================================
 Item                         Value
@@ -113,7 +116,7 @@ TopMetal1 over the whole outline, because it is written with the occupied
 layers bloated. Chip wires can therefore cross the block only on TopMetal2,
 and TopVia2 can land only on the supply straps. TopMetal2 above the block
 belongs to the chip: the block draws no shape on it (the project's TopMetal2
-check, 0 shapes in the GDS of signoff-final), and the chip may run its supply
+check, 0 shapes in the GDS of signoff-closure), and the chip may run its supply
 straps and signals there.
 
 2 Power
@@ -131,7 +134,7 @@ The block needs no other supply connection.
 
 The supply is 1.2 V at the typical corner. The workload of the testbench
 (+test=workload) draws 32.33 mW there, about 27 mA, of which the macros take
-5.54 mW (signoff-final).
+5.54 mW (signoff-closure).
 
 2.2 Static IR drop
 ------------------
@@ -140,37 +143,37 @@ The limit is a static drop of 3% per rail, 36 mV of the 1.2 V supply at the
 typical corner, for the block, the chip grid and the package together. The
 project allocates one third of it, 12 mV, to the block from its TopMetal1
 straps down to the cell pins, and the chip keeps 24 mV for its own grid, its
-TopVia2 cuts and the package (run ir-chip-straps). Note that the
-specification, section 10.2, gave the whole 36 mV to the block's grid.
+TopVia2 cuts and the package (specification, section 10.2).
 
 Sign-off feeds the supply over every TopMetal1 strap along its whole length,
-which is the best case. The estimates of the run ir-chip-straps place ideal
-sources on the straps only where chip straps could feed the block, with the
-grid above TopMetal1 taken as ideal, on a layout identical to that of
-signoff-final (commit 7910c9c). The figures are listed below.
+which is the best case. The project's IR estimate (``make ir-estimate``, in
+signoff-closure) places ideal sources on the straps only where chip straps
+could feed the block, with the grid above TopMetal1 taken as ideal. The
+figures are listed below, and those of the estimate are marked.
 
 =============================================  ========  ========  =========  ===================
 Sources                                        VDD (mV)  VSS (mV)  Of 12 mV   Run
 =============================================  ========  ========  =========  ===================
-Every TopMetal1 strap, whole length            0.505     0.489     4%         signoff-final
-North and south ends of each strap only        1.241     1.222     10%        ir-chip-straps,
+Every TopMetal1 strap, whole length            0.505     0.489     4%         signoff-closure,
+                                                                              sign-off IR check
+North and south ends of each strap only        1.241     1.222     10%        signoff-closure,
                                                                               estimate
-Chip straps every 200 um, the first 100 um     0.697     0.671     6%         ir-chip-straps,
+Chip straps every 200 um, the first 100 um     0.697     0.671     6%         signoff-closure,
 above the south edge                                                          estimate
-Chip straps every 400 um, the first 200 um     0.880     0.854     7%         ir-chip-straps,
+Chip straps every 400 um, the first 200 um     0.880     0.854     7%         signoff-closure,
 above the south edge                                                          estimate
-One chip strap, along the north edge           3.083     3.049     26%        ir-chip-straps,
+One chip strap, along the north edge           3.083     3.049     26%        signoff-closure,
                                                                               estimate
 =============================================  ========  ========  =========  ===================
 
-Since the chip places its straps without regard to the block, the run also
-solved each pitch at four offsets. The worst of both rails was 0.697 mV at a
+Since the chip places its straps without regard to the block, the estimate
+also solved each pitch at four offsets. The worst of both rails was 0.697 mV at a
 pitch of 200 um, 1.252 mV at 400 um and 2.063 mV at 797.58 um. Every model
 keeps the block within its 12 mV. The widest chip strap pitch that does so is
 the die height, 797.58 um, which is set by the geometry and not by the drop,
 because a wider pitch can miss the block. At any pitch up to the die height
 the worst case is a single chip strap along one edge (3.08 mV), with the worst
-node near the opposite edge at x 284 um. The worst nodes of signoff-final lie
+node near the opposite edge at x 284 um. The worst nodes of signoff-closure lie
 at (2,115.39, 385.23) on VDD and (1,789.97, 427.47) on VSS. Every figure is
 static, at the workload power, and leaves out the package and the chip grid.
 
@@ -186,7 +189,7 @@ periods in each mode are given below (constraints of the func and shift
 modes).
 
 ============  =====================  ======  ========  =================================
-Clock         func                   shift   Domain    Sinks (signoff-final)
+Clock         func                   shift   Domain    Sinks (signoff-closure)
 ============  =====================  ======  ========  =================================
 clk           8.51 ns (117.5 MHz)    40 ns   core      2,476 flops and 6 macro clock pins
 s_axi_aclk    17.02 ns (58.75 MHz)   40 ns   register  298 flops
@@ -204,8 +207,8 @@ reset is low (section 4.1).
 Each clock has a tree of its own inside the block, built from its pin, with
 898 buffers in all, and clk feeds six clock gates with a tree behind each. The
 insertion delay is given below in ns, without the derates, with the skew over
-the flops and the largest slew at them (run clock-tree, on the layout and
-parasitics of signoff-final). The mean flop arrival is the one that the port
+the flops and the largest slew at them (``make clock-tree-report`` in
+signoff-closure, on its parasitics). The mean flop arrival is the one that the port
 budgets count from (section 3.3). The macros' clock pins take an earlier tap
 of the tree, for their hold times.
 
@@ -219,11 +222,11 @@ s_axi_aclk    fast    0.248 / 0.256 / 0.265      0.016                     0.034
 ============  ======  =========================  ======  ================  =======
 
 With the 5% late derate of the constraints, the project's clock report gives a
-clk skew of 0.184 ns at slow and 0.110 ns at fast (signoff-final).
+clk skew of 0.184 ns at slow and 0.110 ns at fast (signoff-closure).
 
 The Liberty models hold the tree inside their arcs and give it as the clock
-pins' max_clock_tree_path, 1.40 ns on clk at slow and 0.63 ns at fast (run
-handoff-readback). A chip that times the block through its models must bring
+pins' max_clock_tree_path, 1.40 ns on clk at slow and 0.63 ns at fast (the
+hand-off read-back of signoff-closure). A chip that times the block through its models must bring
 the clock to the block's pin earlier than to its own registers by that
 latency. The min_clock_tree_path of clk (0.54 ns at slow) is the macros' early
 tap and not the spread of the flops.
@@ -282,7 +285,7 @@ input, an sg13g2_buf_8 driving each clock pin and 20 fF on each output. A
 larger load slows an output by the tables of the Liberty model. tile_ready,
 tcon_valid, tcon_rgb and the AXI ready and valid outputs come from
 registers. Timing at every port was met at every corner in
-signoff-final.
+signoff-closure.
 
 3.4 Asynchronous inputs and crossings
 -------------------------------------
@@ -296,7 +299,7 @@ resets at any time (section 4.1). scan_mode is static while a mode lasts.
 
 Inside the block, every path from one clock to the other is bounded to
 8.51 ns (one clk period) with the clock latency ignored, and has no hold
-check. Sign-off found 588 crossings in signoff-final, listed below. Apart from
+check. Sign-off found 588 crossings in signoff-closure, listed below. Apart from
 the asynchronous inputs above, no crossing reaches a port, so the chip has
 none of its own to constrain.
 
@@ -386,7 +389,7 @@ no violation in the run named in the README.
 ---------------
 
 Full scan uses 8 chains, each from scan_in[i] to scan_out[i] on the west
-edge, and no chain mixes the two clocks. The chains of signoff-final are
+edge, and no chain mixes the two clocks. The chains of signoff-closure are
 listed below (the project's floorplan check on the final layout), with the
 time one load takes at 25 MHz. A scan shift simulation through every chain
 passed on the routed netlist.
@@ -423,10 +426,10 @@ The latency was measured as listed below.
 ======================================  ==================  =======  ===============
 Measurement                             Design              Cycles   Run
 ======================================  ==================  =======  ===============
-Testbench, workload run                 RTL                 9        signoff-final,
+Testbench, workload run                 RTL                 9        signoff-closure,
 (+test=workload, every pixel)                                        sign-off bench
-Project's latency check, workload run   RTL                 9        signoff-final
-Project's latency check, workload run   routed netlist      9        signoff-final
+Project's latency check, workload run   RTL                 9        signoff-closure
+Project's latency check, workload run   routed netlist      9        signoff-closure
 ======================================  ==================  =======  ===============
 
 The workload run also gave 117.51 Mpixel/s at 8.51 ns, one pixel per cycle.
@@ -441,7 +444,7 @@ Registers whose loads spread over the three lanes are copied once per lane in
 the RTL, and each copy keeps its own register in the netlist. The loads of each
 before and after cloning are given below, counted through buffers and with the
 scan connections left out (the project's clone record on the routed netlist of
-signoff-final).
+signoff-closure).
 
 =====================================  =======  ============  ==================
 Register                               Copies   Loads as one  Loads of each copy
@@ -463,7 +466,7 @@ spread loads in placed timing.
 --------------------
 
 The worst setup slack of each lane stage at the slow corner is given below in
-ns (the project's lane-slack check on signoff-final, with the sign-off
+ns (the project's lane-slack check on signoff-closure, with the sign-off
 parasitics). The least is 0.813 ns, in the blend of lane 1, which is also the
 block's worst setup slack in the func mode.
 
@@ -515,7 +518,7 @@ File                  Corner and mode              How it is made
                                                    macros' fast model at -55 C
 ====================  ===========================  ================================================
 
-The run handoff-readback (commit 7910c9c, the same layout) read the abstract
+The read-back of signoff-closure read the abstract
 back against the final layout and found the outline, all 280 signal pins and
 the supply straps equal. It also timed each Liberty model in a wrapper against
 the block itself. Once the tree latency of section 3.2 was taken off, the
@@ -538,7 +541,7 @@ Parasitics                            The kit ships one RC set, so the slow and 
                                       capacitance by 1.12 at slow and 0.88 at fast itself, and
                                       the views do not. On nominal wires the flow found
                                       +0.852 ns of setup slack where sign-off found +0.813 ns
-                                      (signoff-final).
+                                      (signoff-closure).
 Liberty modes                         The models hold the func mode only. scan_en and scan_mode
                                       are held at 0 and have no arcs, and the shift and capture
                                       modes are not modelled.

@@ -26,6 +26,7 @@ pass-1         final   +0.766     0.000     +0.096     0         0        2,397,
 pass-2         final   +0.577     0.000     +0.128     0         0        2,397,231
 signoff-1      final   +0.577     0.000     +0.128     0         0        2,397,231
 signoff-final  final   +0.852     0.000     +0.150     0         0        2,397,231
+closure        final   +0.852     0.000     +0.150     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -35,6 +36,11 @@ units changed. signoff-1 is ``make signoff`` from a clean build on commit
 cb28f3d, which gave SIGNOFF PASS (``signoff-1.rst``). The capture registers
 were then held beside their macros (``capture-regions.rst``), and
 signoff-final is ``make signoff`` on commit ff5fddb (``signoff-final.rst``).
+closure is ``make signoff`` from a fresh clone on commit ab42929, with the
+outline frozen in the settings (``signoff-closure.rst``). Its layout is the
+same as that of signoff-final, and the same run wrote the reports whose
+methods are recorded in ``clock-tree.rst``, ``ir-chip-straps.rst`` and
+``handoff-readback.rst``.
 
 2 Cells
 =======
@@ -48,6 +54,7 @@ Run         Synthesized  Placed  Tree    Routed  Final
 pass-1      27,358       32,149  33,185  33,550  33,550
 pass-2      27,263       32,075  33,066  33,413  33,614
 final       27,263       32,027  32,968  33,256  33,499
+closure     27,263       32,027  32,968  33,256  33,499
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
