@@ -888,7 +888,8 @@ cover the rest, as listed below.
 ========================================  ==================================================
 Measurement                               Pass
 ========================================  ==================================================
-Utilization, macros counted               53% (section 9.1)
+Outline and utilization                   frozen outline of section 9.1, 4:1, 53% at the
+                                          floorplan, 50 to 58% after repair
 Clock skew and insertion delay            reported for each clock, mode and corner
 SRAM clock lead, both corners             0.7 to 0.9 ns at slow, hold met at all 456 pins
 Shapes on TopMetal2                       none
@@ -901,6 +902,10 @@ Capture-register distance                 within about 100 um of A_DOUT
 Routed-netlist latency                    9 cycles, equal to the RTL's
 Scan shift simulation                     a pattern through every chain
 Four-state simulation                     no control output unknown after reset
+Final netlist equivalence                 proved equal to the RTL with scan held off
+Mutant 106 (the survivor)                 proved equal to the design at the ports of the
+                                          strobe unit and writer from reset
+Capture mode timing                       no violation in the sign-off timing checks
 ========================================  ==================================================
 
 15 Design status
@@ -909,3 +914,6 @@ Four-state simulation                     no control output unknown after reset
 The RTL is frozen at commit 0f967a6 with TAPS = 4. Since then an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit message.
+
+The outline was frozen with the RTL and joined the locked limits as a goal on
+the die area. Release 1.0 is the layout signed off in run signoff-closure.
