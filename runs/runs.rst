@@ -58,5 +58,8 @@ closure     27,263       32,027  32,968  33,256  33,499
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
-of its repair, and the tree stage adds about 990 clock buffers. pass-2
-gained 201 hold buffers in its ECO stage.
+of its repair. In the final layout the tree stage adds 941 cells, of which
+the clock tree keeps 898 buffers to the end (``clock-tree.rst``). Routing
+adds 288 cells (repair at global route and antenna diodes), and the ECO
+stage 243 (repair on extracted wires). pass-2 gained 201 hold buffers in
+its ECO stage.
