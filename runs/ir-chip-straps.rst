@@ -18,9 +18,9 @@ IR check of the sign-off command feeds every TopMetal1 strap along its whole
 length, which is the best case. This run estimates the static drop with the
 supply only where chip straps could reach the block.
 
-``make ir-estimate LFVA_BUILD=/var/cache/lfva-build/ir NUM_CORES=4`` ran
-``flow/ir_estimate.tcl`` in the layout tool on the final DEF of commit
-7910c9c. That DEF is identical byte for byte to the layout of
+``make ir-estimate LFVA_BUILD=$PWD/build/ir NUM_CORES=4``, from the root of
+the checkout, ran ``flow/ir_estimate.tcl`` in the layout tool on the final
+DEF of commit 7910c9c. That DEF is identical byte for byte to the layout of
 signoff-final. Each instance took its power from the sign-off run's
 per-instance figures (``build/signoff/lfva/power/instances.tsv``), 32.33 mW
 over 115,627 instances. Wire and via resistances are those of the technology
