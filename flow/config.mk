@@ -81,8 +81,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ----------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
+# The specification derives the clustering from the placed sinks (Clocks
+# and clock tree, tree derivation), and clock_plan.py prints its figures:
+# leaves of up to 8 sinks, the fanout limit, in clusters of up to 120 um,
+# at a slew aim of 0.18 ns at slow (about 0.12 ns at typical, where
+# sign-off's limit is 0.15 ns). Buffers only, because an inverter has two
+# to three times the input capacitance of a buffer of the same drive, and
+# every net of a tree of buffers can serve as a macro's tap. The skew
+# bound keeps the tree builder from spending skew on timing.
+LFVA_CTS_SINKS    = 8
+LFVA_CTS_DIAMETER = 120
+LFVA_CTS_SLEW     = 0.18
+LFVA_CTS_SKEW     = 0.08
+export CTS_ARGS = -sink_clustering_size $(LFVA_CTS_SINKS) -sink_clustering_max_diameter $(LFVA_CTS_DIAMETER) \
+                  -max_slew $(LFVA_CTS_SLEW) -max_skew $(LFVA_CTS_SKEW) -no_inverters
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,6 +105,11 @@ export LFVA_SDC               = $(SDC_FILE)
 export LFVA_SRAM_LEAD          = 0.8
 export LFVA_SRAM_LEAD_RANGE    = 0.1
 export LFVA_SRAM_CLOCK_BUFFERS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+export LFVA_SRAM_CHAIN_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export LFVA_SRAM_ROOT_BUFFER   = sg13g2_buf_16
+export LFVA_SRAM_TAP_SLEW      = 0.25
+export LFVA_SRAM_STAGE_LENGTH  = 700
+export LFVA_CLOCK_GATE_CELLS   = sg13g2_slgcp_*
 
 # ----------------------------------------------------------------------
 # Routing and finishing
@@ -103,4 +120,7 @@ export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
 export LFVA_ROUTE_SLACK_LIMIT = 0.1
+# Setup target of +0.75 ns at slow (release 1.1) and 0.05 ns for sign-off's
+# parasitics, read by eco.tcl only
+export LFVA_ECO_SETUP_MARGIN  = 0.8
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

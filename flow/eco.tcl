@@ -46,6 +46,10 @@ extract
 # Repair
 # ----------------------------------------------------------------------
 
+# Setup is repaired here to the specification's target plus a margin for
+# sign-off's slow parasitics, which the earlier stages' estimates cannot
+# see; only the few paths below it change.
+set ::env(SETUP_SLACK_MARGIN) $::env(LFVA_ECO_SETUP_MARGIN)
 set before [net_pins]
 global_route -start_incremental
 repair_timing_helper
