@@ -99,7 +99,7 @@ if {$root_load eq ""} {
 }
 set root_master [find_master $::env(LFVA_SRAM_ROOT_BUFFER)]
 set ::sram_root [odb::dbInst_create $block $root_master sram_clock_root]
-set root_net [odb::dbNet_create $block sram_clock_root]
+set root_net [odb::dbNet_create $block sram_clock_root_net]
 $root_net setSigType CLOCK
 [$::sram_root findITerm A] connect $port_net
 [output_of $::sram_root] connect $root_net
@@ -360,7 +360,7 @@ proc build_chain {name net tap_x tap_y stages master} {
         $stage setLocation $x $y
         $stage setPlacementStatus PLACED
         connect_input [$stage findITerm A] $driver
-        set driver [odb::dbNet_create $block sram_clock_lead_${suffix}_$i]
+        set driver [odb::dbNet_create $block sram_clock_lead_net_${suffix}_$i]
         $driver setSigType CLOCK
         [output_of $stage] connect $driver
         lappend ::lead_chain($name) $stage
