@@ -26,6 +26,12 @@ $(error $(LAYPNR) is not on the PATH)
 endif
 LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# laypnr's tree builder takes the slew aim and the skew bound of the
+# specification (section 11.5) as options of its own. CTS_ARGS replaces
+# the flow's cluster options, so they are given again.
+export CTS_ARGS = -sink_clustering_size $(LFVA_CTS_SINKS) -sink_clustering_max_diameter $(LFVA_CTS_DIAMETER) \
+                  -max_slew $(LFVA_CTS_SLEW) -max_skew $(LFVA_CTS_SKEW) -no_inverters
+
 # laypnr draws no pictures, openroad does from a DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
