@@ -85,16 +85,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and clock tree, tree derivation), and clock_plan.py prints its figures:
 # leaves of up to 8 sinks, the fanout limit, in clusters of up to 120 um,
 # at a slew aim of 0.18 ns at slow (about 0.12 ns at typical, where
-# sign-off's limit is 0.15 ns). Buffers only, because an inverter has two
-# to three times the input capacitance of a buffer of the same drive, and
-# every net of a tree of buffers can serve as a macro's tap. The skew
-# bound keeps the tree builder from spending skew on timing.
+# sign-off's limit is 0.15 ns). The tree holds buffers only, because an
+# inverter has two to three times the input capacitance of a buffer of
+# the same drive, and every net of a tree of buffers can serve as a
+# macro's tap. The skew bound keeps the tree builder from spending skew on
+# timing. The tree builder's options for these are in the tools' include.
 LFVA_CTS_SINKS    = 8
 LFVA_CTS_DIAMETER = 120
 LFVA_CTS_SLEW     = 0.18
 LFVA_CTS_SKEW     = 0.08
-export CTS_ARGS = -sink_clustering_size $(LFVA_CTS_SINKS) -sink_clustering_max_diameter $(LFVA_CTS_DIAMETER) \
-                  -max_slew $(LFVA_CTS_SLEW) -max_skew $(LFVA_CTS_SKEW) -no_inverters
+export CTS_CLUSTER_SIZE     = $(LFVA_CTS_SINKS)
+export CTS_CLUSTER_DIAMETER = $(LFVA_CTS_DIAMETER)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
