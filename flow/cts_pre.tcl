@@ -2,6 +2,9 @@
 # cts_pre.tcl  Macro clock pins off the tree
 # ======================================================================
 
+# From the clock tree on, wires are timed with the kit's via resistance.
+source [file join [file dirname [info script]] via_rc.tcl]
+
 # The tree builder would balance the SRAM clock pins with the registers.
 # They leave the clock net here and are hung on an earlier tap of the
 # built tree after it (cts_post.tcl).

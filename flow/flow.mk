@@ -136,7 +136,7 @@ STAGE_REPORT = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT) $(FLOW_DIR
 
 CTS_INPUTS = $(LFVA_BUILD)/place/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
              $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
-             $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc)
+             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc)
 
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
 	$(call content_hash,cts,$(CTS_INPUTS),$(NUM_CORES))
@@ -162,7 +162,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 
 ROUTE_INPUTS = $(LFVA_BUILD)/cts/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
                $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/route_gate.tcl \
-               $(FLOW_DIR)/stage_report.tcl
+               $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
 	$(call content_hash,route,$(ROUTE_INPUTS),$(NUM_CORES))
@@ -194,7 +194,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 ECO_INPUTS = $(LFVA_BUILD)/route/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
              $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl \
-             $(FLOW_DIR)/stage_report.tcl
+             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl
 
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	$(call content_hash,eco,$(ECO_INPUTS),$(NUM_CORES))

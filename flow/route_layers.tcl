@@ -9,3 +9,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Global routing, its repair and the ECO time wires with the kit's via
+# resistance, as the clock tree stage did.
+source [file join [file dirname [info script]] via_rc.tcl]

@@ -15,6 +15,9 @@ read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(STAGE_PARASITICS) ne "placement"} {
+    source [file join [file dirname [info script]] via_rc.tcl]
+}
 
 set folder $::env(REPORT_DIR)
 file mkdir $folder
