@@ -34,3 +34,14 @@ clock-tree-report:
 	cd $(CLOCK_REPORT_DIR) && for part in tree insertion_slow insertion_fast power; do \
 	    cat $$part.rpt; echo; done > clock_tree.rpt
 	cat $(CLOCK_REPORT_DIR)/clock_tree.rpt
+
+# ----------------------------------------------------------------------
+# Figures of the tree derivation
+# ----------------------------------------------------------------------
+
+TYP_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: clock-plan
+clock-plan: place
+	python3 $(FLOW_DIR)/clock_plan.py $(LFVA_BUILD)/place/lfva.def \
+	    $(firstword $(SLOW_LIB_FILES)) $(TYP_STDCELL_LIB)
