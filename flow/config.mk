@@ -124,4 +124,6 @@ export LFVA_ROUTE_SLACK_LIMIT = 0.1
 # Setup target of +0.75 ns at slow (release 1.1) and 0.05 ns for sign-off's
 # parasitics, read by eco.tcl only
 export LFVA_ECO_SETUP_MARGIN  = 0.8
+# Antenna ratios repaired down to 80% of the limit, read by eco.tcl
+export LFVA_ANTENNA_MARGIN    = 20
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

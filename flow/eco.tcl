@@ -75,13 +75,20 @@ utl::info FLW 970 "Repair touched $touched nets."
 # Routing of the touched nets
 # ----------------------------------------------------------------------
 
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 if {$touched} {
-    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     detailed_route -output_drc $report -verbose 1
-    if {[repair_antennas]} {
-        detailed_route -output_drc $report -verbose 1
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+}
+
+# Sign-off's antenna check read ratios up to 19% above this tool's (217.6
+# against 183.6 on Metal4 of an SRAM address net, limit 200), so every net
+# above 80% of its limit is repaired, and the router then builds the
+# bridges and connects the diodes.
+repair_antennas -ratio_margin $::env(LFVA_ANTENNA_MARGIN)
+detailed_route -output_drc $report -verbose 1
+incr touched
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {$touched} {
     if {![design_is_routed]} {
         utl::error FLW 971 "The block has unrouted nets after the ECO."
     }
