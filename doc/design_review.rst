@@ -10,7 +10,12 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets of area, pins, timing, clocks and power. Only faults
 that a case could show were kept. Rows R1 to R14 are those faults, and rows S1
-to S3 were found later by reading the plan in the same way. A serious fault
+to S4 were found later by reading the plan in the same way. Rows C1 to C9 were
+found by working cases through the clock tree derivation of release 1.1
+(specification, section 11.5) on its clock tree stage, before the tree was
+routed, by an engineer who had no part in the derivation: a leaf in the
+densest region at slow, the macro taps at fast, the gated branches and scan
+shift. A serious fault
 gives wrong output, loses a transfer or misses a budget, and a minor one costs
 area, hides a result or misstates a figure. Each fix is now in the
 specification, whose sections are cited. Tests are testbench runs (+test=...)
@@ -115,4 +120,42 @@ S4    The writer has sent beat 0 of word a of       serious   A word of which th
       rule still counted word a as view line 0,               samples and UNDERRUN (3.4).
       so red came from view line 1 and green and
       blue from view line 0.
+C1    At the clock tree stage setup was +0.659 ns   serious   A trial without sg13g2_buf_1 raised the       Run tree-trials, sections 5
+      at slow against the target of +0.75 ns, on a            tree's power and skew and was dropped. The    and 6; setup at sign-off, run
+      pair in lane 2 whose clocks part at the                 ECO stage repairs setup to +0.8 ns on         signoff-1.1
+      first level below the root. The clock cost              extracted wires (12.1).
+      that pair about 0.10 ns against the 0.07 ns
+      of the budget.
+C2    The derivation gave no figure for the tree's  serious   The tree's power is derived from its          Clock power at sign-off, run
+      power, so the target of 3.4 mW rested on the            buffers' energy and capacitance, with the     signoff-1.1
+      tool's estimate of 4.37 mW at default                   fixed pin and wire load apart (11.5).
+      activity.
+C3    The lead at fast was 0.26 to 0.39 ns, not     minor     Chains drive at most 700 um a stage, so that  SRAM lead check at both
+      0.36 to 0.46 ns: the macros' branch ran 1.5             the lead is mostly cell delay, and the fast   corners, run signoff-1.1
+      mm into one buffer, and wire delay shrinks              figures are the measured ones (11.3).
+      less than cell delay. Lane 2 kept 0.014 ns
+      over the fast need on A_DIN.
+C4    The skew targets did not say how skew is      minor     Skew is the spread of the clk flops' late     Project's clock report at both
+      measured. Read as the late arrival of one               arrivals, with the mode's 5% late derate, as  corners, run signoff-1.1
+      flop against the early arrival of another,              the project's clock report gives it; release
+      with the 5% derates, it was 0.20 / 0.15 ns,             1.0's figures are in that measure (11.5).
+      over the targets of 0.184 / 0.110 ns.
+C5    The leaf's wire was estimated over the full   minor     The estimate spreads the sinks over the area  make clock-plan
+      circle, not the fill of 0.46 that the same              at the fill, up to a full 120 um cluster
+      section derives: 134 ps for the densest leaf            (11.5).
+      against 152 ps built.
+C6    The trunk was modelled from the west edge,    minor     Levels and macro distances are taken from     make clock-plan
+      but the builder roots the tree near the                 the sinks' middle, and the stage length
+      middle of the sinks, and the stage length               counts the driver's slew (11.5).
+      left out the driver's own slew.
+C7    The softer edge was said to cost the flops    minor     The text gives the longer clock to output,    Setup at sign-off, run
+      nothing, but their clock to output at slow              and the budget allows for it (11.5, 12.1).    signoff-1.1
+      rises by about 0.035 ns.
+C8    The tree held 63 sg13g2_buf_1 cells, which    minor     None for the cells: without sg13g2_buf_1 the  Run tree-trials, section 5
+      the derivation rules out as leaves, and the             builder's tree took 0.27 mW more on the
+      text's levels and leaves differed from the              tool's estimate and had 0.119 ns of skew at
+      built tree.                                             fast. The built figures are given (11.5).
+C9    The walk that keeps the tree's buffers from   minor     The walk continues through the gates'         Clock buffers counted at the
+      repair stopped at the clock gates, so about             outputs.                                      clock tree stage and after
+      200 buffers behind them were not protected.                                                           routing, run signoff-1.1
 ====  ============================================  ========  ============================================  ==============================

@@ -640,10 +640,11 @@ clk enters near the middle of the west edge. Its trunk runs east along the
 middle of the lane band and branches into the control strip and into each lane
 column. s_axi_aclk serves only the control strip, where every register of its
 domain is placed. Every node of both trees drives at most 8 loads, the kit's
-fanout limit, so clk needs at least four levels below its root
-(8^4 = 4,096). The tree is built at the slow corner to the clock-path slew
-limit of the constraints, and the slew at register clock pins must stay within
-the 150 ps of sign-off at the typical corner. Skew and insertion delay are
+fanout limit, clock nets included. The tree is built of buffers only, at the
+slow corner, with leaves of up to 8 sinks in clusters up to 120 um across and a
+slew aim of 0.18 ns at the register clock pins; the slew there must stay within
+the 150 ps of sign-off at the typical corner. Section 11.5 derives these
+settings from the placed sinks. Skew, insertion delay and the tree's power are
 measured on every layout.
 
 11.3 SRAM clock lead
@@ -669,12 +670,31 @@ A_MEN, A_WEN, A_REN     18       0.41 ns      0.19 ns      0.05 ns        0.03 n
 A_BM and A_DLY are tied and have no hold check. Tree buffers are about 1.95
 times slower at slow than at fast, while the macro's hold grows about 2.5
 times, so the slow corner sets the lead. The lead is sized at slow to 0.7 to
-0.9 ns, which is 0.36 to 0.46 ns at fast and covers the 0.25 ns needed there.
+0.9 ns. At fast it shrinks by more than the buffers' ratio, because the
+macros' taps carry more wire than the registers' clock paths: release 1.1
+measures 0.30 to 0.35 ns at fast for 0.73 to 0.86 ns at slow (mean over each
+macro's registers), which covers the 0.25 ns needed there.
 A lead tuned at fast would be about 0.49 ns at slow, 0.2 ns short on the
 A_DIN pins (design review, R12). The lead and the hold slack at every one of
 the 456 pins are measured at both corners on every layout, and delay cells
 cover whatever the lead leaves. The lead shortens the paths into the macros
 and lengthens the read path (section 12.2).
+
+Each macro's clock pin has a buffer of its own just outside its halo. Its
+input takes a tap of the built tree that arrives 0 to 0.6 ns before the
+macro's target (the mean arrival of the registers that launch into the macro
+or capture from it, less the lead). Where the tree has no such tap near the
+macro, which happens in a tree of few levels, the tap is built: a buffer
+next to the tree's root, on the clock port's net, starts a branch of the
+macros' own that no register delays, and a chain of one to six buffers from
+it, or from an earlier tap of the tree, carries the clock to the macro's
+buffer and adds the delay that is missing. Its first stage lies at the tap
+and the others are spread evenly towards the macro. A tap or chain serves
+only if the slew at the inputs of the chain and of the macro's buffer stays
+within 0.25 ns at slow and no stage drives more than 700 um of the way, so
+that the lead is mostly the delay of clock buffers like the tree's. The flow
+fails if no tap or chain is early enough, and warns if the best one it finds
+leaves the range.
 
 11.4 Clock gates
 ----------------
@@ -683,6 +703,130 @@ Clock gates are sg13g2_slgcp_1 cells behind the lfva_clock_gate wrapper. Their
 test enable (SCE) is driven by scan_en, so every gated register is clocked
 while scan chains shift. A gate counts as a node of the tree and keeps the
 fanout limit on its output.
+
+11.5 Tree derivation
+--------------------
+
+The clustering is derived from the placed sinks, which the clock tree stage
+does not move. ``make clock-plan`` prints the figures below from the placed
+layout and the Liberty files. They are estimates with the flow's clock wire
+values (0.145 fF and 2.49 ohm a um), and a cluster's wire is taken as 0.75
+times the root of its sinks times the area that holds them. The figures are
+from the placement of commit 06a6a9a, which release 1.1 keeps.
+
+Density. The local density counts the flops on the same clock net within
+30 um of each flop, the flop included. The circle is the one that holds 7
+sinks at that density. The tree builder's clusters fill less than a circle:
+release 1.0's tree held 3.78 sinks a leaf at a diameter of 60 um, where the
+circles held 8.2, a fill of 0.46. The cluster column is the diameter that
+holds 7 sinks at that fill.
+
+================  =====  ===========  ==============  ======  =======
+Region            Flops  Local sinks  Density         Circle  Cluster
+                         mean         per 10,000 um2  um      um
+================  =====  ===========  ==============  ======  =======
+Control strip     463    9.35         33.1            52      76
+Lane 0 column     1,087  7.51         26.6            58      85
+Lane 1 column     677    7.19         25.4            59      87
+Lane 2 column     547    8.67         30.7            54      79
+================  =====  ===========  ==============  ======  =======
+
+Leaves. A leaf should carry 6 to 8 sinks, 8 being the fanout limit. The
+sparsest column, lane 1, needs clusters of about 87 um for 7 sinks. Clusters
+of up to 120 um let the builder fill leaves towards 8 there, while the fanout
+limit closes them sooner in the denser regions. The slew at a leaf's sinks is
+given below in ps for the candidate leaf cells, at slow and typical, with the
+sinks' wire spread over the area that holds them at the fill.
+
+==================  =====  ======  =======  =========  =========  =========
+Region              Sinks  Wire    Load     buf_1      buf_2      buf_4
+                           um      fF       slow/typ   slow/typ   slow/typ
+==================  =====  ======  =======  =========  =========  =========
+Control strip       7      134     38.7     256/166    138/90     90/58
+Control strip       8      154     44.2     290/188    154/100    98/63
+Lane 1 column       7      153     41.4     273/177    146/95     94/61
+Lane 1 column       8      175     47.4     310/201    163/106    102/66
+==================  =====  ======  =======  =========  =========  =========
+
+sg13g2_buf_2 meets an aim of 0.18 ns at slow with 7 or 8 sinks; sg13g2_buf_1
+does not, and sg13g2_buf_4 takes about 1.8 times the internal energy and 1.4
+times the input capacitance of sg13g2_buf_2. A full cluster of 120 um with 8
+sinks would carry about 226 um and 55 fF, 0.186 ns with sg13g2_buf_2, so the
+builder sizes such a leaf up or splits it. The aim of 0.18 ns at slow is about
+0.12 ns at typical (the buffers' slews differ by a factor of about 0.65
+between the corners), inside sign-off's 150 ps. The builder's default aim, 84
+ps, made it drive the same clusters with sg13g2_buf_4 and sg13g2_buf_8, which
+saved no power. The tree holds no inverters: an inverter has two to three
+times the input capacitance of a buffer of the same drive, and a tree of
+buffers keeps every net in phase with the clock pin, so that every net is a
+possible tap for a macro.
+
+The softer edge is not free. The flops' clock pins take about the same
+internal energy at a clock slew of 0.02 to 0.17 ns (typical Liberty), but
+a scan flop's clock to output at slow rises by about 0.035 ns between a
+clock slew of 0.10 and 0.17 ns. Section 12.1 allows for it.
+
+Levels. The 2,476 sinks of clk make about 354 leaves of 7, which takes three
+branching levels at 8 loads. One sg13g2_buf_8 reaches the aim over at most
+610 um of clock wire, its own slew and the line's counted together. The
+builder places the root near the middle of the sinks (x about 1,260 um in
+the layout), which the clock port reaches over about 1.26 mm of its own net,
+and from there the farthest sinks lie about 1,470 um away, three stages of
+wire. The tree so needs five to seven levels below the root on clk. The
+built tree has 6 levels on the ungated branch of clk and 3 behind each gate
+and on s_axi_aclk, with 456 leaves of 6.1 sinks on average and 549 buffers in
+all.
+
+Power. The tree's power is its buffers' internal energy and the switching of
+its nets: the sinks' clock pins (2,476 of 2.75 fF at 117.5 MHz and 298 at
+58.75 MHz), the wire and the buffers' own inputs. The pins are fixed, and the
+wire is nearly so, since most of it lies in the leaves and follows the sinks'
+spacing: the builder laid 81.9 mm of clock wire for release 1.0's tree and
+79.9 mm for this one. The savings come from the buffers. Counted with the
+typical Liberty's internal energies and input capacitances, the buffers of
+this tree take 0.53 times the internal energy of release 1.0's and 1.6 pF
+less input capacitance, which from release 1.0's sign-off split (1.930 mW
+internal, 2.274 mW switching) gives about 1.02 + 2.00 = 3.0 mW against the
+target of 3.4 mW.
+
+Macro taps. The macros' clock pins lie 1,045 to 2,849 um from the clock pin
+and 385 to 1,292 um from the middle of the sinks. The lead of 0.7 to 0.9 ns
+needs a clock at each macro about 0.8 ns before the registers' mean arrival.
+Near lane 2 the tree's own taps of a tree with few levels are too late, so
+the macros' own branch (section 11.3) starts next to the tree's root, and
+chains of at most 700 um a stage carry it on.
+
+Gated branches. Each of the six clock gates counts as one load of the node
+that drives it and has 128 or 192 flops behind it, 20 to 35 leaves in two or
+three levels. The builder balances the gated branches against the free ones
+at slow, with the gate's delay counted. The gate's delay shrinks about 2.3
+times from slow to fast against about 1.9 for the buffers, so the gated
+branches drift by up to 0.03 ns at fast, which is why the flops' spread is
+larger at fast than at slow.
+
+Vias. The kit's technology LEF gives Via1, Via2 and Via4 20 ohm a cut and
+leaves Via3 out, and the platform's estimates take 2 ohm a cut. Sign-off
+extracts with 20 ohm on every signal via. A clock net climbs from Metal1 to
+Metal4 or Metal5 at every pin, so the tree is timed with the kit's figures
+from its own stage on (``flow/via_rc.tcl``): with the platform's, the gated
+branches of lane 0 came out 0.03 ns later at fast in sign-off's parasitics
+than the tree builder had balanced them.
+
+Insertion delay. The softer edge makes each stage slower, so the tree's
+fewer levels do not shorten the insertion delay: at slow it is about 0.25 ns
+longer than release 1.0's. The port budgets count from the registers' mean
+arrival (section 12.3), so the delay moves them with the clock.
+
+Skew. The tree's skew is the spread of the clk flops' late clock arrivals,
+with the mode's 5% late derate, at each corner, as the project's clock report
+gives it. Release 1.0's tree had 0.184 ns at slow and 0.110 ns at fast in that
+measure, and this tree must have no more.
+
+Scan shift. The same tree clocks the shift mode. Its spread bounds the hold
+slack of the direct scan connections between neighbouring flops, and the 5%
+derates on the part of the tree that two neighbours do not share reduce it
+further; the hold repair leaves those connections at least 0.1 ns at fast.
+The shift clock of 40 ns leaves setup far from any limit.
 
 12 Timing budgets
 =================
@@ -707,6 +851,14 @@ Clock derate (estimate)                -0.07 ns     -0.21 ns
 Remainder                              7.39 ns      7.25 ns
 Logic after the 5% derate (/ 1.05)     7.04 ns      6.90 ns
 =====================================  ===========  ============
+
+The tree of release 1.1 (section 11.5) changes two items. Its softer edge
+makes a scan flop's clock to output about 0.035 ns longer, and its branches
+part near the root, so that two registers in one lane may share only the
+root's stage and lose about 0.10 ns to the clock derate. In a lane that leaves
+8.51 - 0.25 - 0.835 - 0.10 = 7.33 ns, or 6.98 ns of logic after the data
+derate. The few paths above that are repaired on the routed block, whose ECO
+stage repairs setup to +0.8 ns on extracted wires.
 
 Stages are balanced to 7.0 ns of logic at the slow corner, which allows one
 multiply or one wide sum per interval. No interval can afford a wire across the
@@ -890,7 +1042,11 @@ Measurement                               Pass
 ========================================  ==================================================
 Outline and utilization                   frozen outline of section 9.1, 4:1, 53% at the
                                           floorplan, 50 to 58% after repair
-Clock skew and insertion delay            reported for each clock, mode and corner
+Clock skew and insertion delay            clk skew at most 0.184 ns at slow and 0.110 ns
+                                          at fast (section 11.5), insertion delay
+                                          reported for each clock and corner
+Clock tree cells and power                at most 600 cells, at most 3.4 mW of the
+                                          workload's power at typical
 SRAM clock lead, both corners             0.7 to 0.9 ns at slow, hold met at all 456 pins
 Shapes on TopMetal2                       none
 Slew at every clock-tree pin              not needed, since the SDC sets no clock-path
@@ -917,3 +1073,6 @@ commit message.
 
 The outline was frozen with the RTL and joined the locked limits as a goal on
 the die area. Release 1.0 is the layout signed off in run signoff-closure.
+Release 1.1 keeps the RTL, the outline, the macro and pin placement and the
+constraints, and rebuilds the clock tree for power (section 11.5); its layout
+is signed off in run signoff-1.1.
