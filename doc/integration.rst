@@ -16,8 +16,8 @@ ports are given in the specification and the interface description, and only
 what the chip needs to place, supply, time and test the block is given here.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
-is the run signoff-closure: ``make signoff`` from a fresh clone with an empty
-build folder on commit ab42929, which built the released layout, signed it
+is the run signoff-1.1: ``make signoff`` from a fresh clone with an empty
+build folder on commit 5d8cffc, which built the layout of release 1.1, signed it
 off, and ran on it the project's own checks and the reports of the clock
 tree, the IR estimate, the capture mode and the hand-off read-back, with the
 sign-off run's parasitics and workload power. The records of those reports
@@ -31,7 +31,7 @@ with the block placed in orientation N.
 1.1 Outline
 -----------
 
-The outline and the macros of signoff-closure are given below.
+The outline and the macros of signoff-1.1 are given below.
 
 ===========================  ===================================================
 Item                         Value
@@ -52,7 +52,7 @@ Pins                         132 north, 28 south, 120 west, none east
 Every signal pin is a Metal4 or Metal3 shape on the die edge, 0.20 um wide and
 0.72 um deep. The north and south pins are on Metal4, centred 0.36 um inside
 the edge (y 797.22 and y 0.36), and the west pins on Metal3 (x 0.36). No pin
-lies above a macro. The pins are grouped by interface below (signoff-closure).
+lies above a macro. The pins are grouped by interface below (signoff-1.1).
 
 ==============  ===============================  ==============  ====  =====  ======  ======================  ========
 Interface       Ports                            Direction       Pins  Edge   Layer   Span (um)               Pitch
@@ -85,7 +85,7 @@ abstract.
 
 The supply pins are TopMetal1 straps that run north to south over cells and
 macros alike, and every strap is a pin over its whole length. The block has no
-ring. The straps of signoff-closure are described below.
+ring. The straps of signoff-1.1 are described below.
 
 ===========================  ===================================================
 Item                         Value
@@ -116,7 +116,7 @@ TopMetal1 over the whole outline, because it is written with the occupied
 layers bloated. Chip wires can therefore cross the block only on TopMetal2,
 and TopVia2 can land only on the supply straps. TopMetal2 above the block
 belongs to the chip: the block draws no shape on it (the project's TopMetal2
-check, 0 shapes in the GDS of signoff-closure), and the chip may run its supply
+check, 0 shapes in the GDS of signoff-1.1), and the chip may run its supply
 straps and signals there.
 
 2 Power
@@ -133,8 +133,8 @@ straps are pins over their full length, the chip straps may cross at any y.
 The block needs no other supply connection.
 
 The supply is 1.2 V at the typical corner. The workload of the testbench
-(+test=workload) draws 32.33 mW there, about 27 mA, of which the macros take
-5.54 mW (signoff-closure).
+(+test=workload) draws 31.21 mW there, about 26 mA, of which the macros take
+5.54 mW and the clock tree 3.24 mW (signoff-1.1).
 
 2.2 Static IR drop
 ------------------
@@ -147,34 +147,35 @@ TopVia2 cuts and the package (specification, section 10.2).
 
 Sign-off feeds the supply over every TopMetal1 strap along its whole length,
 which is the best case. The project's IR estimate (``make ir-estimate``, in
-signoff-closure) places ideal sources on the straps only where chip straps
+signoff-1.1) places ideal sources on the straps only where chip straps
 could feed the block, with the grid above TopMetal1 taken as ideal. The
 figures are listed below, and those of the estimate are marked.
 
 =============================================  ========  ========  =========  ===================
 Sources                                        VDD (mV)  VSS (mV)  Of 12 mV   Run
 =============================================  ========  ========  =========  ===================
-Every TopMetal1 strap, whole length            0.505     0.489     4%         signoff-closure,
+Every TopMetal1 strap, whole length            0.653     0.650     5%         signoff-1.1,
                                                                               sign-off IR check
-North and south ends of each strap only        1.241     1.222     10%        signoff-closure,
+North and south ends of each strap only        1.177     1.186     10%        signoff-1.1,
                                                                               estimate
-Chip straps every 200 um, the first 100 um     0.697     0.671     6%         signoff-closure,
+Chip straps every 200 um, the first 100 um     0.820     0.837     7%         signoff-1.1,
 above the south edge                                                          estimate
-Chip straps every 400 um, the first 200 um     0.880     0.854     7%         signoff-closure,
+Chip straps every 400 um, the first 200 um     0.867     0.892     7%         signoff-1.1,
 above the south edge                                                          estimate
-One chip strap, along the north edge           3.083     3.049     26%        signoff-closure,
+One chip strap, along the north edge           2.974     2.973     25%        signoff-1.1,
                                                                               estimate
 =============================================  ========  ========  =========  ===================
 
 Since the chip places its straps without regard to the block, the estimate
-also solved each pitch at four offsets. The worst of both rails was 0.697 mV at a
-pitch of 200 um, 1.252 mV at 400 um and 2.063 mV at 797.58 um. Every model
+also solved each pitch at four offsets. The worst of both rails was 0.849 mV at a
+pitch of 200 um, 1.220 mV at 400 um and 2.010 mV at 797.58 um. Every model
 keeps the block within its 12 mV. The widest chip strap pitch that does so is
 the die height, 797.58 um, which is set by the geometry and not by the drop,
 because a wider pitch can miss the block. At any pitch up to the die height
-the worst case is a single chip strap along one edge (3.08 mV), with the worst
-node near the opposite edge at x 284 um. The worst nodes of signoff-closure lie
-at (2,115.39, 385.23) on VDD and (1,789.97, 427.47) on VSS. Every figure is
+the worst case is a single chip strap along one edge (2.97 mV), with the worst
+nodes near the opposite edge at x 144 to 456 um. The worst nodes of the
+sign-off IR check lie at (1,187.48, 551.43) on VDD and (1,187.48, 548.40) on
+VSS, at a clock buffer of the tree's first level. Every figure is
 static, at the workload power, and leaves out the package and the chip grid.
 
 3 Clocks and timing
@@ -189,7 +190,7 @@ periods in each mode are given below (constraints of the func and shift
 modes).
 
 ============  =====================  ======  ========  =================================
-Clock         func                   shift   Domain    Sinks (signoff-closure)
+Clock         func                   shift   Domain    Sinks (signoff-1.1)
 ============  =====================  ======  ========  =================================
 clk           8.51 ns (117.5 MHz)    40 ns   core      2,476 flops and 6 macro clock pins
 s_axi_aclk    17.02 ns (58.75 MHz)   40 ns   register  298 flops
@@ -205,30 +206,33 @@ reset is low (section 4.1).
 -------------------
 
 Each clock has a tree of its own inside the block, built from its pin, with
-898 buffers in all, and clk feeds six clock gates with a tree behind each. The
+549 buffers in all, and clk feeds six clock gates with a tree behind each. The
 insertion delay is given below in ns, without the derates, with the skew over
 the flops and the largest slew at them (``make clock-tree-report`` in
-signoff-closure, on its parasitics). The mean flop arrival is the one that the port
-budgets count from (section 3.3). The macros' clock pins take an earlier tap
-of the tree, for their hold times.
+signoff-1.1, on its parasitics). The mean flop arrival is the one that the
+port budgets count from (section 3.3). The macros' clock pins take an earlier
+tap, most of them through a branch of their own that starts next to the
+tree's root, for their hold times.
 
 ============  ======  =========================  ======  ================  =======
 Clock         Corner  Flops, min / mean / max    Skew    SRAM clock pins   Slew
 ============  ======  =========================  ======  ================  =======
-clk           slow    1.425 / 1.499 / 1.601      0.176   0.702 to 0.745    0.100
-clk           fast    0.595 / 0.637 / 0.700      0.105   0.302 to 0.354    0.042
-s_axi_aclk    slow    0.570 / 0.586 / 0.605      0.035                     0.080
-s_axi_aclk    fast    0.248 / 0.256 / 0.265      0.016                     0.034
+clk           slow    1.677 / 1.746 / 1.823      0.145   0.908 to 1.051    0.161
+clk           fast    0.675 / 0.709 / 0.742      0.067   0.376 to 0.417    0.067
+s_axi_aclk    slow    0.563 / 0.571 / 0.582      0.019                     0.112
+s_axi_aclk    fast    0.238 / 0.243 / 0.249      0.011                     0.048
 ============  ======  =========================  ======  ================  =======
 
 With the 5% late derate of the constraints, the project's clock report gives a
-clk skew of 0.184 ns at slow and 0.110 ns at fast (signoff-closure).
+clk skew of 0.153 ns at slow and 0.071 ns at fast (signoff-1.1). Release 1.0's
+tree had 1.499 ns of insertion delay at slow; this tree's slew aim, which
+saves about a quarter of its power, makes each stage slower.
 
 The Liberty models hold the tree inside their arcs and give it as the clock
-pins' max_clock_tree_path, 1.40 ns on clk at slow and 0.63 ns at fast (the
-hand-off read-back of signoff-closure). A chip that times the block through its models must bring
+pins' max_clock_tree_path, 1.61 ns on clk at slow and 0.70 ns at fast (the
+hand-off read-back of signoff-1.1). A chip that times the block through its models must bring
 the clock to the block's pin earlier than to its own registers by that
-latency. The min_clock_tree_path of clk (0.54 ns at slow) is the macros' early
+latency. The min_clock_tree_path of clk (0.76 ns at slow) is the macros' early
 tap and not the spread of the flops.
 
 3.3 Port budgets
@@ -238,10 +242,10 @@ Each port's budget is an external delay on the clock of its interface, and it
 counts from the mean arrival of that clock at the block's registers, not from
 the clock pin. In the hand-off constraints that reference is the clock pin of
 the register nearest the mean at every corner
-(``u_lane0.u_weight.g_tap[0].horner_2[10]$_DFF_P_`` for clk and
-``u_regs.kx_q[22]$_DFFE_PP_`` for s_axi_aclk). Seen from the clock pin of the
+(``u_lane1.u_select.fetch_word$_DFF_PP0_`` for clk and
+``u_regs.data_q[16]$_DFFE_PP_`` for s_axi_aclk). Seen from the clock pin of the
 block, every time below is later by the mean flop arrival of section 3.2, so a
-tile input must arrive at slow no later than about 1.499 + 3.8 = 5.3 ns after the
+tile input must arrive at slow no later than about 1.746 + 3.8 = 5.5 ns after the
 clk edge at the pin.
 
 What the chip must meet at each input in the func mode is listed below, in
@@ -285,7 +289,7 @@ input, an sg13g2_buf_8 driving each clock pin and 20 fF on each output. A
 larger load slows an output by the tables of the Liberty model. tile_ready,
 tcon_valid, tcon_rgb and the AXI ready and valid outputs come from
 registers. Timing at every port was met at every corner in
-signoff-closure.
+signoff-1.1.
 
 3.4 Asynchronous inputs and crossings
 -------------------------------------
@@ -299,7 +303,7 @@ resets at any time (section 4.1). scan_mode is static while a mode lasts.
 
 Inside the block, every path from one clock to the other is bounded to
 8.51 ns (one clk period) with the clock latency ignored, and has no hold
-check. Sign-off found 588 crossings in signoff-closure, listed below. Apart from
+check. Sign-off found 588 crossings in signoff-1.1, listed below. Apart from
 the asynchronous inputs above, no crossing reaches a port, so the chip has
 none of its own to constrain.
 
@@ -389,7 +393,7 @@ no violation in the run named in the README.
 ---------------
 
 Full scan uses 8 chains, each from scan_in[i] to scan_out[i] on the west
-edge, and no chain mixes the two clocks. The chains of signoff-closure are
+edge, and no chain mixes the two clocks. The chains of signoff-1.1 are
 listed below (the project's floorplan check on the final layout), with the
 time one load takes at 25 MHz. A scan shift simulation through every chain
 passed on the routed netlist.
@@ -426,10 +430,10 @@ The latency was measured as listed below.
 ======================================  ==================  =======  ===============
 Measurement                             Design              Cycles   Run
 ======================================  ==================  =======  ===============
-Testbench, workload run                 RTL                 9        signoff-closure,
+Testbench, workload run                 RTL                 9        signoff-1.1,
 (+test=workload, every pixel)                                        sign-off bench
-Project's latency check, workload run   RTL                 9        signoff-closure
-Project's latency check, workload run   routed netlist      9        signoff-closure
+Project's latency check, workload run   RTL                 9        signoff-1.1
+Project's latency check, workload run   routed netlist      9        signoff-1.1
 ======================================  ==================  =======  ===============
 
 The workload run also gave 117.51 Mpixel/s at 8.51 ns, one pixel per cycle.
@@ -444,7 +448,7 @@ Registers whose loads spread over the three lanes are copied once per lane in
 the RTL, and each copy keeps its own register in the netlist. The loads of each
 before and after cloning are given below, counted through buffers and with the
 scan connections left out (the project's clone record on the routed netlist of
-signoff-closure).
+signoff-1.1).
 
 =====================================  =======  ============  ==================
 Register                               Copies   Loads as one  Loads of each copy
@@ -466,24 +470,24 @@ spread loads in placed timing.
 --------------------
 
 The worst setup slack of each lane stage at the slow corner is given below in
-ns (the project's lane-slack check on signoff-closure, with the sign-off
-parasitics). The least is 0.813 ns, in the blend of lane 1, which is also the
+ns (the project's lane-slack check on signoff-1.1, with the sign-off
+parasitics). The least is 0.780 ns, in the blend of lane 1, which is also the
 block's worst setup slack in the func mode.
 
 ==================  =======  =======  =======  =========  ============================
 Stage               Lane 0   Lane 1   Lane 2   Endpoints  Registers
 ==================  =======  =======  =======  =========  ============================
-u_select stage 2    6.834    6.549    5.744    12         view_2
-u_weight stage 2    1.577    1.495    1.760    171        fraction_2, horner_2
-u_select stage 3    7.469    7.541    7.277    12         view_3
-u_weight stage 3    1.017    1.180    1.143    234        fraction_3, horner_3
-u_blend stage 7     4.802    4.884    4.723    24         level_7
-u_blend stage 8     7.545    7.532    7.523    24         level_8
-u_blend other       0.906    0.813    0.905    177
-u_phase other       0.931    1.201    0.935    147
-u_select other      1.663    1.646    1.723    489
-u_weight other      1.022    0.955    0.901    144
-other               6.614    5.856    5.848    576
+u_select stage 2    6.643    6.620    5.662    12         view_2
+u_weight stage 2    1.346    1.677    1.547    171        fraction_2, horner_2
+u_select stage 3    7.445    7.511    7.207    12         view_3
+u_weight stage 3    1.194    0.989    1.046    234        fraction_3, horner_3
+u_blend stage 7     4.805    4.859    4.759    24         level_7
+u_blend stage 8     7.539    7.531    7.534    24         level_8
+u_blend other       0.808    0.780    0.783    177
+u_phase other       1.035    1.114    0.872    147
+u_select other      1.799    1.652    1.652    489
+u_weight other      0.807    0.834    0.809    144
+other               6.590    5.878    5.853    576
 ==================  =======  =======  =======  =========  ============================
 
 7 Hand-off views
@@ -518,12 +522,12 @@ File                  Corner and mode              How it is made
                                                    macros' fast model at -55 C
 ====================  ===========================  ================================================
 
-The read-back of signoff-closure read the abstract
+The read-back of signoff-1.1 read the abstract
 back against the final layout and found the outline, all 280 signal pins and
 the supply straps equal. It also timed each Liberty model in a wrapper against
 the block itself. Once the tree latency of section 3.2 was taken off, the
-worst slack of every interface but the resets agreed within -0.051 to
-+0.081 ns at slow and -0.029 to +0.035 ns at fast.
+worst slack of every interface but the resets agreed within -0.050 to
++0.097 ns at slow and -0.027 to +0.046 ns at fast.
 
 7.2 What the views leave out
 ----------------------------
@@ -540,8 +544,8 @@ Parasitics                            The kit ships one RC set, so the slow and 
                                       alike (they differ in rounding only). Sign-off scaled wire
                                       capacitance by 1.12 at slow and 0.88 at fast itself, and
                                       the views do not. On nominal wires the flow found
-                                      +0.852 ns of setup slack where sign-off found +0.813 ns
-                                      (signoff-closure).
+                                      +0.826 ns of setup slack where sign-off found +0.780 ns
+                                      (signoff-1.1).
 Liberty modes                         The models hold the func mode only. scan_en and scan_mode
                                       are held at 0 and have no arcs, and the shift and capture
                                       modes are not modelled.

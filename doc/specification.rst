@@ -787,7 +787,9 @@ typical Liberty's internal energies and input capacitances, the buffers of
 this tree take 0.53 times the internal energy of release 1.0's and 1.6 pF
 less input capacitance, which from release 1.0's sign-off split (1.930 mW
 internal, 2.274 mW switching) gives about 1.02 + 2.00 = 3.0 mW against the
-target of 3.4 mW.
+target of 3.4 mW. Sign-off measures 1.07 + 2.17 = 3.24 mW (run signoff-1.1):
+the switching is 0.17 mW above the estimate, as the macros' own branch and
+the vias add capacitance that the estimate leaves out.
 
 Macro taps. The macros' clock pins lie 1,045 to 2,849 um from the clock pin
 and 385 to 1,292 um from the middle of the sinks. The lead of 0.7 to 0.9 ns

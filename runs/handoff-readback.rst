@@ -193,7 +193,20 @@ here are the bounds between the two clocks, so a view may be too tight on
 a crossing. At the slow corner every worst path of the table ends in the
 group of its own clock, so no figure above is affected.
 
-5 Not checked
+5 Release 1.1
+=============
+
+``make signoff`` in run signoff-1.1 wrote the views of release 1.1 and read
+them back in the same way. The abstract again showed no difference from the
+final layout. The mean tree latency that the table step takes off is now
+1.621 ns on clk and 0.537 ns on s_axi_aclk at slow, and 0.699 and 0.233 ns
+at fast, and with it taken off every difference except reset lies between
+-0.050 and +0.097 ns at slow and between -0.027 and +0.046 ns at fast. The
+Liberty views give clk a max_clock_tree_path of 1.61 ns at slow and 0.70 ns
+at fast, and minimum periods of 7.70 ns (clk) and 5.73 ns (s_axi_aclk) at
+slow. The arcs by interface are those of section 3.1.
+
+6 Not checked
 =============
 
 The abstract's obstructions and antenna values, the GDS and the netlist

@@ -27,6 +27,9 @@ pass-2         final   +0.577     0.000     +0.128     0         0        2,397,
 signoff-1      final   +0.577     0.000     +0.128     0         0        2,397,231
 signoff-final  final   +0.852     0.000     +0.150     0         0        2,397,231
 closure        final   +0.852     0.000     +0.150     0         0        2,397,231
+tree-trials    cts     +0.566     0.000     +0.091     not run   not run  2,397,231
+first-tree     final   +0.813     0.000     +0.142     0         0        2,397,231
+signoff-1.1    final   +0.826     0.000     +0.129     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -42,6 +45,15 @@ same as that of signoff-final, and the same run wrote the reports whose
 methods are recorded in ``clock-tree.rst``, ``ir-chip-straps.rst`` and
 ``handoff-readback.rst``.
 
+Release 1.1 rebuilt the clock tree for power. tree-trials holds the clock
+tree stage's trials from the placement of release 1.0, the row giving the
+flow's tree at that stage (``tree-trials.rst``). first-tree is ``make
+signoff`` from a fresh clone on commit 5a1db82, the first routed tree, which
+missed the fast skew target on the vias that the flow did not count
+(``tree-trials.rst``, section 7). signoff-1.1 is ``make signoff`` from a
+fresh clone on commit 5d8cffc, the tree with the kit's via resistance and the
+ECO's antenna margin, which gave SIGNOFF PASS (``signoff-1.1.rst``).
+
 2 Cells
 =======
 
@@ -55,6 +67,8 @@ pass-1      27,358       32,149  33,185  33,550  33,550
 pass-2      27,263       32,075  33,066  33,413  33,614
 final       27,263       32,027  32,968  33,256  33,499
 closure     27,263       32,027  32,968  33,256  33,499
+first-tree  27,263       32,027  32,586  33,204  33,425
+1.1         27,263       32,027  32,570  32,922  33,045
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
@@ -63,3 +77,10 @@ the clock tree keeps 898 buffers to the end (``clock-tree.rst``). Routing
 adds 288 cells (repair at global route and antenna diodes), and the ECO
 stage 243 (repair on extracted wires). pass-2 gained 201 hold buffers in
 its ECO stage.
+
+In release 1.1 (row 1.1, run signoff-1.1) the tree stage adds 543 cells
+net. The clock tree holds 549 buffers with the macros' own branch, and the
+repair after it both removed and inserted about 800 buffers on the data
+paths.
+Routing adds 352 cells and the ECO stage 123, which repairs setup to
++0.8 ns on extracted wires.
