@@ -24,6 +24,12 @@ The run took 39.8 minutes in all: about a minute for the layout, 29 minutes
 for the sign-off run (DRC 21 minutes, faults 7.5 minutes), and 10 minutes
 for the steps after it.
 
+The same target ran once more from a fresh clone of the release commit,
+2271702, which differs from 5d8cffc in documents, run records and a log
+excerpt only. It ended with SIGNOFF PASS and every later step passing, exit
+0 in 37.6 minutes, with a final DEF identical byte for byte to this run's
+and every sign-off figure equal but the simulator's run time.
+
 2 Sign-off
 ==========
 
@@ -242,6 +248,10 @@ u_lane1.u_sram_lo.u_macro  0.841  0.338  +0.132
 u_lane2.u_sram_hi.u_macro  0.862  0.351  +0.134
 u_lane2.u_sram_lo.u_macro  0.807  0.330  +0.166
 =========================  =====  =====  ==============
+
+All 549 buffers that the clock tree stage left (the project's clock tree
+report on that stage's database) remain after routing and the ECO, so no
+repair touched the tree.
 
 The clock tree draws 3.237 mW of the workload's 31.213 mW (10.4%): its
 buffers 3.218 mW (1.050 mW internal, 2.168 mW switching) and the gates
