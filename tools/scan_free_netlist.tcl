@@ -14,4 +14,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# An ECO names its new registers and gates with a prefix before the RTL
+# name. eqcheck pairs registers by name, so this copy drops the prefix.
+if {[info exists ::env(STRIP_PREFIX)] && $::env(STRIP_PREFIX) ne ""} {
+    set prefix $::env(STRIP_PREFIX)
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set rest [string range $name [string length $prefix] end]
+        if {[string first $prefix $name] == 0 && [string match u_* $rest]} {
+            if {[$block findInst $rest] ne "NULL"} {
+                error "scan_free_netlist.tcl: $rest exists already"
+            }
+            $inst rename $rest
+        }
+    }
+}
+
 write_verilog $::env(NETLIST)

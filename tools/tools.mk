@@ -49,8 +49,9 @@ define equivalence_job
 	rm -rf $(3)
 	mkdir -p $(3)/inputs
 	cp -r $(LFVA_BUILD)/synth/stages $(3)/inputs/stages
+	$(if $(EXTRA_STAGES),cp -r $(EXTRA_STAGES) $(3)/inputs/stages_extra)
 	cp $(SLOW_LIB_FILES) $(3)/inputs/
-	PLACED_ODB=$(2) NETLIST=$(3)/inputs/$(1).v \
+	PLACED_ODB=$(2) NETLIST=$(3)/inputs/$(1).v STRIP_PREFIX=$(STRIP_PREFIX) \
 	    $(LAYOUT) $(TOOLS_DIR)/scan_free_netlist.tcl > $(3)/netlist.log
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	    -G TAPS=$(word 2,$(VERILOG_TOP_PARAMS)) --remove-port scan_out \
@@ -69,7 +70,7 @@ define equivalence_job
 	    "clock: ['clk', 's_axi_aclk']" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['inputs/stages']" \
+	    "hints: ['inputs/stages'$(if $(EXTRA_STAGES),$(comma) 'inputs/stages_extra')]" \
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" \
 	    "budget_wall_s: $(EQUIVALENCE_WALL)" \
@@ -83,6 +84,17 @@ equivalence: place
 
 equivalence-final: final
 	$(call equivalence_job,final,$(LFVA_BUILD)/final/lfva.odb,$(realpath $(LFVA_BUILD))/equivalence-final)
+
+# ECO 1's final netlist against the patched RTL. Its unchanged logic comes
+# from release 1.1's synthesis and the patched RTL maps onto the patched
+# copy's synthesis, so the stages of both are the hints.
+.PHONY: eco1-equivalence-final eco1-equivalence-job
+eco1-equivalence-final: eco1 eco1-synth
+	$(MAKE) --no-print-directory eco1-equivalence-job STRIP_PREFIX=eco1_ \
+	    EXTRA_STAGES=$(ECO1_BUILD)/synth/stages VERILOG_FILES="$(sort $(wildcard $(ECO1_SRC)/rtl/*.v))"
+
+eco1-equivalence-job:
+	$(call equivalence_job,final,$(ECO1)/final/lfva.odb,$(realpath $(ECO1))/equivalence-final)
 
 space := $(subst ,, )
 comma := ,
