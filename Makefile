@@ -10,11 +10,17 @@ JOBS    ?= 8
 SIGNOFF ?= signoff
 CONFIG  := signoff/lfva.toml
 
+# Release 1.2 is release 1.1 with ECO 1, so its hand-off views come from
+# the ECO's layout.
+HANDOFF_FINAL = $(CURDIR)/build/eco1/final
+HANDOFF_STAMP = $(CURDIR)/build/eco1/stamps/layout.done
+
 include flow/flow.mk
 include flow/clocks.mk
 include signoff/checks.mk
 include formal/formal.mk
 include flow/ir.mk
+include eco/eco1.mk
 
 .PHONY: help cases check-cases function early ci signoff reports summary capture-timing picture clean
 
@@ -33,7 +39,11 @@ help:
 	@echo "clock-tree-report  clock buffers by level, insertion delay and clock power"
 	@echo "ir-estimate        static IR drop with the supply where chip straps cross"
 	@echo "capture-timing     timing of the scan capture mode with the sign-off timing checks"
-	@echo "picture            the README's layout picture, doc/lfva_layout.png, from the final DEF"
+	@echo "picture            the README's layout picture, doc/lfva_layout.png, from the ECO's final DEF"
+	@echo "eco1-source        the patched copy of RTL, model, testbench and documents of ECO 1"
+	@echo "eco1               ECO 1 on release 1.1's routed database, to the final GDS"
+	@echo "eco1-function      sign-off function checks of the patched copy"
+	@echo "eco1-checks        the project's checks on the ECO's layout"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -74,7 +84,7 @@ early: place
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS = check-cases function formal place equivalence early ci-floorplan
+CI_STEPS = check-cases function formal place equivalence early ci-floorplan eco1-function
 
 ci:
 	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
@@ -97,12 +107,14 @@ ci-floorplan: place
 # The sign-off command's run is followed by the project's own checks,
 # the equivalence of the final netlist, and the figures of the run record.
 # Each step's log is kept in build/checks, and every step runs even when
-# one before it fails.
-SIGNOFF_STEPS = checks equivalence-final formal reports summary
+# one before it fails. Release 1.1 is signed off first, then ECO 1 on its
+# database, whose checks are kept in build/checks/eco1.
+SIGNOFF_STEPS      = checks equivalence-final formal reports summary
+ECO1_SIGNOFF_STEPS = eco1-checks eco1-equivalence-final eco1-reports eco1-summary
 
 # Figures for the run record and the integration notes, from the final
 # layout and the sign-off run's power and parasitics
-reports: clock-tree-report ir-estimate handoff-readback capture-timing
+reports: clock-tree-report ir-estimate capture-timing
 
 # The capture mode of a scan test (scan_mode high, scan_en low) is not one
 # of the sign-off modes, and the locked limits give no clock or port
@@ -110,41 +122,53 @@ reports: clock-tree-report ir-estimate handoff-readback capture-timing
 # with the sign-off command's timing checks; its SDC check would fail for
 # want of those figures, so it is left out here.
 CAPTURE_CHECKS = slack,clocks,constrained,crossings,exceptions
+CAPTURE_CONFIG ?= $(CONFIG)
+CAPTURE_NAME   ?= capture
+CAPTURE_COPY    = build/$(CAPTURE_NAME)/$(notdir $(CAPTURE_CONFIG))
 
 capture-timing: final
-	rm -rf build/capture build/signoff/capture
-	mkdir -p build/capture
+	rm -rf build/$(CAPTURE_NAME) build/signoff/$(CAPTURE_NAME)
+	mkdir -p build/$(CAPTURE_NAME)
 	awk '{ print } /^sdc  = \["constraints\/lfva_shift.sdc"\]/ { \
 	        print ""; print "[[mode]]"; print "name = \"capture\""; \
-	        print "sdc  = [\"constraints/lfva_capture.sdc\"]" }' $(CONFIG) \
-	    | sed 's/^modes  = \["shift"\]/modes  = ["shift", "capture"]/' > build/capture/lfva.toml
-	test $$(grep -c -e "^name = \"capture\"" -e "lfva_capture.sdc" -e "\"shift\", \"capture\"" build/capture/lfva.toml) -eq 3
-	$(SIGNOFF) run build/capture/lfva.toml -j $(JOBS) --only $(CAPTURE_CHECKS) --out build/signoff/capture
+	        print "sdc  = [\"constraints/lfva_capture.sdc\"]" }' $(CAPTURE_CONFIG) \
+	    | sed 's/^modes  = \["shift"\]/modes  = ["shift", "capture"]/' > $(CAPTURE_COPY)
+	test $$(grep -c -e "^name = \"capture\"" -e "lfva_capture.sdc" -e "\"shift\", \"capture\"" $(CAPTURE_COPY)) -eq 3
+	$(SIGNOFF) run $(CAPTURE_COPY) -j $(JOBS) --only $(CAPTURE_CHECKS) --out build/signoff/$(CAPTURE_NAME)
 
 summary:
 	RUN_DIR=build/signoff/lfva CHECK_LOGS=build/checks $(PYTHON) flow/run_summary.py
 
+define signoff_steps
+	for step in $(1); do \
+	    log=$(2)/$${step#eco1-}.log; \
+	    $(MAKE) --no-print-directory -k $$step 2>&1 | tee $$log; \
+	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
+	    else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done
+endef
+
 signoff:
-	rm -rf build/lfva build/signoff build/checks
+	rm -rf build/lfva build/eco1 build/signoff build/checks build/capture build/capture_eco1
 	$(MAKE) --no-print-directory final
-	mkdir -p build/checks
+	$(MAKE) --no-print-directory eco1-source eco1
+	mkdir -p build/checks/eco1
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva 2>&1 | tee build/checks/signoff.log; \
 	    failed=$$(( $${PIPESTATUS[0]} != 0 )); \
-	    for step in $(SIGNOFF_STEPS); do \
-	        $(MAKE) --no-print-directory -k $$step 2>&1 | tee build/checks/$$step.log; \
-	        if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
-	        else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
-	    done; \
-	    grep -h "^SIGNOFF" build/checks/signoff.log; \
+	    $(call signoff_steps,$(SIGNOFF_STEPS),build/checks); \
+	    $(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff/lfva_eco1 2>&1 | tee build/checks/eco1/signoff.log; \
+	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) )); \
+	    $(call signoff_steps,$(ECO1_SIGNOFF_STEPS),build/checks/eco1); \
+	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log; \
 	    test $$failed -eq 0
 
 # ----------------------------------------------------------------------
 # Layout picture of the README
 # ----------------------------------------------------------------------
 
-picture: final
-	PLACED_DEF=build/lfva/final/lfva.def PICTURE_FILE=$(CURDIR)/doc/lfva_layout.png PICTURE_WIDTH=900 \
-	    $(PICTURE) flow/picture.tcl > build/lfva/final/readme_picture.log
+picture: eco1
+	PLACED_DEF=build/eco1/final/lfva.def PICTURE_FILE=$(CURDIR)/doc/lfva_layout.png PICTURE_WIDTH=900 \
+	    $(PICTURE) flow/picture.tcl > build/eco1/final/readme_picture.log
 
 clean:
 	rm -rf build/*

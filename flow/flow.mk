@@ -247,21 +247,26 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # Hand-off views: GDS, LEF, netlist, SDC, Liberty and SPEF by corner
 # ----------------------------------------------------------------------
 
+# The views come from the layout that HANDOFF_FINAL names, built by the
+# stage behind HANDOFF_STAMP: release 1.1's final stage unless the
+# Makefile names a later layout.
+HANDOFF_FINAL ?= $(LFVA_BUILD)/final
+HANDOFF_STAMP ?= $(STAMPS)/final.done
 HANDOFF = $(LFVA_BUILD)/handoff
-HANDOFF_INPUTS = $(LFVA_BUILD)/final/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
+HANDOFF_INPUTS = $(HANDOFF_FINAL)/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
                  $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_corner.tcl \
                  $(wildcard $(PROJECT)/constraints/*.sdc)
 
-$(STAMPS)/handoff.hash: FORCE | $(STAMPS)/final.done
+$(STAMPS)/handoff.hash: FORCE | $(HANDOFF_STAMP)
 	$(call content_hash,handoff,$(HANDOFF_INPUTS),$(NUM_CORES))
 
 $(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(LFVA_BUILD)/final/lfva.gds $(LFVA_BUILD)/final/lfva.v $(HANDOFF)/
-	FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE_SDC=$(SDC_FILE) \
+	cp $(HANDOFF_FINAL)/lfva.gds $(HANDOFF_FINAL)/lfva.v $(HANDOFF)/
+	FINAL_ODB=$(HANDOFF_FINAL)/lfva.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE_SDC=$(SDC_FILE) \
 	    $(LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF)/sdc.log
-	$(foreach corner,$(CORNERS),FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb HANDOFF_DIR=$(HANDOFF) \
+	$(foreach corner,$(CORNERS),FINAL_ODB=$(HANDOFF_FINAL)/lfva.odb HANDOFF_DIR=$(HANDOFF) \
 	    HANDOFF_CORNER=$(corner) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    $(LAYOUT) $(FLOW_DIR)/handoff_corner.tcl > $(HANDOFF)/$(corner).log &&) true
 	touch $@
@@ -272,7 +277,7 @@ $(STAMPS)/handoff.done: $(STAMPS)/handoff.hash
 
 READBACK = $(LFVA_BUILD)/readback
 READBACK_RUN = HANDOFF_DIR=$(HANDOFF) READBACK_DIR=$(READBACK) LFVA_SDC=$(SDC_FILE) \
-               FINAL_DEF=$(LFVA_BUILD)/final/lfva.def FINAL_ODB=$(LFVA_BUILD)/final/lfva.odb \
+               FINAL_DEF=$(HANDOFF_FINAL)/lfva.def FINAL_ODB=$(HANDOFF_FINAL)/lfva.odb \
                $(LAYOUT) $(FLOW_DIR)/handoff_readback.tcl
 
 # Each view and each corner is read in a session of its own.

@@ -9,8 +9,13 @@ IR_SEARCH_STEP ?= 100
 IR_PHASES      ?= 4
 IR_DIR          = $(LFVA_BUILD)/ir
 
-.PHONY: ir-estimate
+# ir-estimate-run reads the layout without building it, for a layout that
+# another stage makes.
+.PHONY: ir-estimate ir-estimate-run
 ir-estimate: final
+	$(MAKE) --no-print-directory ir-estimate-run
+
+ir-estimate-run:
 	rm -rf $(IR_DIR)
 	mkdir -p $(IR_DIR)
 	IR_DEF=$(LFVA_BUILD)/final/lfva.def IR_POWER=$(abspath $(IR_POWER)) IR_DIR=$(IR_DIR) \

@@ -57,6 +57,27 @@ check-sram-lead:
 check-capture:
 	DEF=$(DEF) FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/capture_distance.tcl
 
+# Clock arrivals against a reference layout's clock report, which
+# check-clocks writes for each layout into its CHECK_DIR
+CLOCK_REFERENCE  ?= build/checks
+ARRIVAL_LIMIT_PS ?= 10
+
+check-arrival:
+	CLOCK_REFERENCE=$(CLOCK_REFERENCE) CHECK_DIR=$(CHECK_DIR) ARRIVAL_LIMIT_PS=$(ARRIVAL_LIMIT_PS) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/arrival_change.py
+
+# The arrival check passes on a layout against itself and fails once its
+# arrivals are moved by twice the limit.
+check-arrival-selftest:
+	rm -rf $(CHECK_DIR)/arrival_selftest
+	mkdir -p $(CHECK_DIR)/arrival_selftest
+	awk -F '\t' -v shift=$(ARRIVAL_LIMIT_PS) '{ printf "%s\t%.4f\n", $$1, $$2 + 2e-3 * shift }' \
+	  $(CLOCK_REFERENCE)/clock_arrivals_slow.tsv > $(CHECK_DIR)/arrival_selftest/clock_arrivals_slow.tsv
+	CLOCK_REFERENCE=$(CLOCK_REFERENCE) CHECK_DIR=$(CLOCK_REFERENCE) ARRIVAL_LIMIT_PS=$(ARRIVAL_LIMIT_PS) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/arrival_change.py
+	! CLOCK_REFERENCE=$(CLOCK_REFERENCE) CHECK_DIR=$(CHECK_DIR)/arrival_selftest ARRIVAL_LIMIT_PS=$(ARRIVAL_LIMIT_PS) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/arrival_change.py
+
 check-lane-slack:
 	$(LAYOUT_ENV) PLACED=$(PLACED) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/lane_stage_slack.tcl
 
@@ -88,4 +109,4 @@ CHECKS = check-floorplan check-clocks check-sram-lead check-capture check-topmet
 
 checks: $(CHECKS)
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) check-arrival check-arrival-selftest

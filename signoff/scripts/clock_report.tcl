@@ -80,6 +80,21 @@ foreach clock [all_clocks] {
   puts "FIGURE clock_skew_${name}_${role}_ns [format %.3f [expr {$high - $low}]]"
 }
 
+# Arrival at every register clock pin, for the arrival check of a later
+# layout
+set out [env_or CHECK_DIR build/checks]
+file mkdir $out
+set arrivals [dict create]
+set table [open [file join $out clock_arrivals_$role.tsv] w]
+foreach pin [all_registers -clock_pins] {
+  set value [arrival $pin]
+  if {$value ne ""} {
+    dict set arrivals [get_full_name $pin] $value
+    puts $table "[get_full_name $pin]\t[format %.4f $value]"
+  }
+}
+close $table
+
 puts ""
 if {$failed} {
   puts "$check: FAIL at $role"
