@@ -15,7 +15,12 @@ found by working cases through the clock tree derivation of release 1.1
 (specification, section 11.5) on its clock tree stage, before the tree was
 routed, by an engineer who had no part in the derivation: a leaf in the
 densest region at slow, the macro taps at fast, the gated branches and scan
-shift. A serious fault
+shift. Rows E1 to E9 were found by working cases through the change and the
+ECO plan of release 1.2 (the functional ECO 1 document), before the patch was
+written, by an engineer who had no part in them: the commit and both resets
+around it, frame changes at the minimum gaps, scan shift and capture of the
+new flops, and the ECO's placement, clock and scan stitching. Rows E7 to E9
+are the three cases that the change request itself settled. A serious fault
 gives wrong output, loses a transfer or misses a budget, and a minor one costs
 area, hides a result or misstates a figure. Each fix is now in the
 specification, whose sections are cited. Tests are testbench runs (+test=...)
@@ -158,4 +163,40 @@ C8    The tree held 63 sg13g2_buf_1 cells, which    minor     None for the cells
 C9    The walk that keeps the tree's buffers from   minor     The walk continues through the gates'         Clock buffers counted at the
       repair stopped at the clock gates, so about             outputs.                                      clock tree stage and after
       200 buffers behind them were not protected.                                                           routing, run signoff-1.1
+E1    The new gates hung on level 5 with a leaf     serious   Each lane's output copy is split over two     Project's clock report at both
+      behind them put the 27 output-copy flops                gates of at most 8 flops, each hung on its    corners (skew), run
+      0.13 to 0.23 ns after the latest clk flop               own level-5 node and driving its flops        signoff-1.2
+      at slow, so clk skew grew from 0.090 to                 directly, so the flops are clocked like the
+      0.22 to 0.33 ns on the reviewer's estimate,             free-running ones (specification 5.3 and
+      against 0.184 ns allowed.                               11.4; ECO 1, section 2.2).
+E2    The delay chain as first tabled (4 shared     minor     3 shared flops fed by the registered          +test=fill and the model case
+      flops after the registered settings load                settings load and 3 clones, load at F+6,      fill_gaps at the minimum gaps;
+      and 3 clones) loaded the output copy at                 margins 1 and 7 (specification 5.3).          clone record
+      F+7, not F+6.
+E3    FILL and TEST crossed into the lanes          minor     Both join the qualified crossing of the       Sign-off crossings on
+      without a [[crossing]] entry, so the                    staged settings in the ECO's configuration.   lfva_eco1, run signoff-1.2
+      crossings check would fail.
+E4    The new written flags were given the port     minor     They take the register-domain logic reset     Sign-off equiv and rtl
+      reset, unlike the 15 others, so equiv's                 of the other written flags.                   (resets), +test=resets
+      resets item would fail.
+E5    The scan chains are strips across the         minor     New flops are spliced by location into the    make check-floorplan and the
+      lanes, and an active-fill flop spliced last             nearest chain of their domain, always ahead   scan shift simulation on the
+      would end a chain on what the chain rule                of a start flop, so no chain ends on one.     ECO's netlist, run signoff-1.2
+      reads as a synchronizer's first stage.
+E6    The active fill registers could be left out   minor     None: the change defines the lanes' active    Power at sign-off (fill off),
+      (staged FILL is stable until F+11), saving              registers, loaded at the copy with the        run signoff-1.2
+      27 gated flops and 6 leaves.                            other settings, so the crossing stays one
+                                                              qualified crossing.
+E7    Carrying the fill with each pixel (189        serious   The output copy is moved: a second 9-bit      Power at sign-off (fill off),
+      free-running flops, about 0.78 mW) against              register per lane loaded at F+6 behind its    run signoff-1.2; +test=fill
+      the 0.39 mW left under 31.6 mW.                         own gates (specification 5.3).                and fill_gaps at the minimum
+                                                                                                            gaps
+E8    A new sink on an existing leaf moves the      serious   New leaf buffers on nodes one level above     Project's clock report, largest
+      leaf's flops up to about 20 ps later at                 the leaves, at most one new load a node       arrival change at slow, and
+      slow, against the 10 ps allowed and the                 placed next to it; no frozen leaf takes a     setup at sign-off, run
+      0.03 ns of setup margin of the blend and                sink or is resized (ECO 1, section 2.2).      signoff-1.2
+      weight paths.
+E9    The sign-off command builds nothing, so the   minor     CI builds the patched copy first (make        CI from a fresh clone with an
+      ECO's function checks would fail on an                  eco1-function).                               empty build folder
+      empty build folder.
 ====  ============================================  ========  ============================================  ==============================
