@@ -138,16 +138,23 @@ ECO1_CHECK_VARS = DEF=build/eco1/final/lfva.def SYNTH_DEF=build/lfva/synth/lfva.
                   NETLIST=build/eco1/final/lfva.v SPEF_DIR=build/signoff/lfva_eco1/parasitics \
                   DESIGN_JSON=build/eco1/src/design.json CLONES=build/eco1/src/rtl/clones.txt \
                   XSTATE_BENCH=build/eco1/src/tb/lfva_xstate_tb.sv CHECK_DIR=build/checks/eco1 \
-                  CLOCK_REFERENCE=build/checks ARRIVAL_LIMIT_PS=10
+                  CLOCK_REFERENCE=build/checks ARRIVAL_LIMIT_PS=10 REGISTER_PREFIX=eco1_
 
 # The arrival check follows the clock report, which writes the arrivals.
-ECO1_CHECKS = $(addprefix eco1-,$(CHECKS)) eco1-check-arrival-selftest eco1-check-arrival
+ECO1_CHECKS = $(addprefix eco1-,$(CHECKS)) eco1-check-latency-fill eco1-check-arrival-selftest \
+              eco1-check-arrival
 
 .PHONY: eco1-checks $(ECO1_CHECKS)
 eco1-checks: $(ECO1_CHECKS)
 
-$(ECO1_CHECKS): eco1-%:
+$(filter-out eco1-check-latency-fill,$(ECO1_CHECKS)): eco1-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
+
+# The workload's latency with fill on, on the patched RTL and the routed
+# netlist
+eco1-check-latency-fill:
+	$(MAKE) --no-print-directory check-latency $(ECO1_CHECK_VARS) CHECK_DIR=build/checks/eco1/fill \
+	    BENCH_ARGS="+test=workload +fill=1"
 
 # ----------------------------------------------------------------------
 # Function of the patched copy, and reports of the ECO's layout

@@ -60,10 +60,15 @@ set block [ord::get_db_block]
 # Registers
 # ----------------------------------------------------------------------
 
-# A flop's name loses escapes and the synthesis suffix ($_DFF_..., _reg),
-# which leaves the RTL register and its bit, as in u_lane0.frac_copy1[3].
+# A flop's name loses escapes, an ECO's prefix (REGISTER_PREFIX) and the
+# synthesis suffix ($_DFF_..., _reg), which leaves the RTL register and its
+# bit, as in u_lane0.frac_copy1[3].
 proc register_of {name} {
   set name [string map {\\ ""} $name]
+  set prefix [env_or REGISTER_PREFIX ""]
+  if {$prefix ne "" && [string first $prefix $name] == 0} {
+    set name [string range $name [string length $prefix] end]
+  }
   regsub {\$_[A-Za-z0-9_]+$} $name "" name
   set bit ""
   regexp {^(.*?)(?:_reg)?(\[[0-9]+\])?$} $name -> name bit
