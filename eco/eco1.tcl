@@ -52,9 +52,12 @@ proc start_net_pins {} {
 
 set start_pins [start_net_pins]
 
-# Only the filler cells make room, so the start cells are fixed.
+# Only the filler cells make room, so the start cells are fixed until the
+# end, when they get their own status back.
 remove_fillers
+set start_status [dict create]
 foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
     if {[$inst isPlaced]} {
         $inst setPlacementStatus FIRM
     }
@@ -953,6 +956,13 @@ foreach filler $fillers {
 filler_placement -prefix ${prefix}FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
+
+dict for {name status} $start_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
+}
 
 # Every new instance carries the prefix, so that the frozen check's
 # exceptions are one pattern; repair names its cells otherwise.
