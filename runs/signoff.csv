@@ -14,3 +14,18 @@ lfva,setup_slack_ns,0.780414
 lfva,synth_cells,27257
 lfva,timed_endpoints,13656
 lfva,wire_length_um,2.17301e+06
+lfva_eco1,bench_latency_cycles,9
+lfva_eco1,bench_pixel_rate_mps,117.509
+lfva_eco1,cell_area_um2,463998
+lfva_eco1,core_area_um2,2.39723e+06
+lfva_eco1,die_area_um2,2.48347e+06
+lfva_eco1,excepted_endpoints,4628
+lfva_eco1,exceptions,10
+lfva_eco1,hold_slack_ns,0.120974
+lfva_eco1,max_delays_ns,8.51
+lfva_eco1,period_ns,8.51
+lfva_eco1,power_mw,31.464
+lfva_eco1,setup_slack_ns,0.771489
+lfva_eco1,synth_cells,27581
+lfva_eco1,timed_endpoints,14141
+lfva_eco1,wire_length_um,2.28366e+06
