@@ -15,6 +15,12 @@ as the views that ``make handoff`` writes (section 7). The function and the
 ports are given in the specification and the interface description, and only
 what the chip needs to place, supply, time and test the block is given here.
 
+This is the datasheet of release 1.2, which is release 1.1 with ECO 1, a
+solid fill mode. The ECO kept release 1.1's placement, pins, outline and
+clock tree, so the abstract, the supply, the pins, the resets and the modes
+are unchanged. Section 8 gives the change that software sees and every
+figure of this datasheet that moved, with the run that measured it.
+
 Every figure names the run it comes from. Unless a table says otherwise, that
 is the run signoff-1.1: ``make signoff`` from a fresh clone with an empty
 build folder on commit 5d8cffc, which built the layout of release 1.1, signed it
@@ -497,7 +503,7 @@ other               6.590    5.878    5.853    576
 ---------
 
 ``make handoff`` writes the views below into ``build/lfva/handoff`` from the
-final layout. The SDC and the LEF come from one session with both corners
+final layout of ECO 1 (``build/eco1/final``). The SDC and the LEF come from one session with both corners
 loaded, and each corner's SPEF and Liberty from a session that loads only that
 corner, so that no view takes another corner's delays.
 
@@ -567,3 +573,35 @@ Equivalence                           The final netlist, scan held off, was prov
                                       comparison left the partial sums of the blend multipliers
                                       to 20,000 random cycles.
 ====================================  ==========================================================
+
+8 Release 1.2
+=============
+
+8.1 Register change
+-------------------
+
+Release 1.2 adds two staged registers, which software written for release
+1.1 must now write before a COMMIT (specification, sections 5.1 and 6).
+
+========  ======  ===========  ========================================  =====
+Address   Name    Access       Fields                                    Reset
+========  ======  ===========  ========================================  =====
+0x18      FILL    RW, staged   23:16 lane 0 (red), 15:8 lane 1 (green),  none
+                               7:0 lane 2 (blue)
+0x1C      TEST    RW, staged   0 FILL_EN                                 none
+========  ======  ===========  ========================================  =====
+
+FILL and TEST behave like KX: a write while PENDING is set returns SLVERR and
+changes nothing, byte strobes are honoured, and each counts for
+STATUS.STAGED once one write strobes all of its implemented byte lanes (0
+to 2 for FILL, 0 for TEST). COMMIT therefore returns SLVERR until both have
+been written since the last s_axi_aresetn, where release 1.1 accepted it
+after KX, KY, U0 and the coefficients. Reads of 0x18 and 0x1C return the
+staged values with OKAY, where release 1.1 returned SLVERR and zero data.
+
+The copy at a qualifying tcon_frame takes FILL and TEST with the other
+settings, and the core reset clears them, so fill is off after reset.
+While the copied FILL_EN is 1, every pixel of the frame with tcon_valid
+high carries the lane's FILL byte. Latency, strobe rules, flags and
+tcon_rgb at zero while tcon_valid is low are unchanged.
+
