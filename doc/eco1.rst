@@ -100,10 +100,11 @@ u_laneN.active_fill[7:0], active_fill_en     27     clk, lane   core reset
                                                     settings
                                                     gate
 u_laneN.u_blend.fill_colour_q[7:0],          27     clk, new    core reset
-fill_enable_q                                       fill gate
+fill_enable_q                                       fill gates
 ===========================================  =====  ==========  ============
 
-That is 87 flops and 3 clock gates (u_laneN.u_blend.u_fill_gate). The output
+That is 87 flops and 6 clock gates (u_laneN.u_blend.u_fill_gate_high for
+FILL_EN and bits 7:4, u_fill_gate_low for bits 3:0). The output
 register takes the fill colour when fill_enable_q, valid[6] and the port reset
 allow it, and the blend result otherwise.
 
@@ -140,7 +141,8 @@ FILL and TEST like the other staged settings.
 
 The ECO is a scripted stage that make runs after release 1.1 is built.
 
-1. Synthesis of the patched RTL gives the reference netlist.
+1. Synthesis of the patched RTL gives the reference netlist, whose stages
+   guide the project's equivalence step.
 2. The patch logic is written as a small netlist at the registers' D pins.
    Every changed register keeps its old next-state logic, and a gate after
    it overrides it where the change applies. Release 1.1 returned SLVERR and
@@ -158,20 +160,26 @@ The ECO is a scripted stage that make runs after release 1.1 is built.
 5. The new flops hang on new leaf buffers (at most 8 sinks each) under tree
    nodes with spare fanout: level 5 of the ungated clk branch for the delay
    chain, level 2 of the lane's settings gate branch for the active fill,
-   and level 2 of s_axi_aclk for the staged registers. Each new gate hangs
-   on level 4 of the ungated branch and drives one buffer and then the
-   leaves of its 9 flops, so that they arrive with the ungated flops: a gate
-   on level 5 put them 0.13 to 0.23 ns after the latest clk flop at slow,
-   beyond the skew target. A node takes at most one new load, placed next
-   to it, since one new leaf moves the node's flops by 3 to 8 ps. The
-   macros' own clock buffers take none. No existing leaf takes a sink,
+   and level 2 of s_axi_aclk for the staged registers. The output copy of
+   a lane is split over two gates of at most 8 flops each, and each gate
+   hangs on its own level-5 node and drives its flops directly, so that
+   they arrive with the ungated flops: a gate with a leaf behind it put them
+   0.13 to 0.23 ns after the latest clk flop at slow, beyond the skew
+   target. A node takes at most one new load, placed next to it, since one
+   new leaf moves the node's flops by 3 to 8 ps. The macros' own clock
+   buffers take none. No existing leaf takes a sink,
    since one more sink with its wire makes every flop of the leaf launch up
    to about 20 ps later at slow, against the 10 ps allowed. No frozen leaf
    is resized.
 6. Incremental global and detailed routing of the touched nets, then setup,
    hold and antenna repair limited to the new cells and the nets that they
-   touch, detailed routing again, fill, and the GDS.
-7. The hand-off views and their read-back are written from the ECO's
+   touch, detailed routing again, fill, and the GDS. A start net that only
+   gained pins keeps its wires, and the router adds the new branches.
+7. The same patch logic joined to release 1.1's synthesized netlist is the
+   reference of sign-off's equivalence check, and the rtl check and the
+   project's equivalence step compare the final netlist with the patched
+   RTL.
+8. The hand-off views and their read-back are written from the ECO's
    database.
 
 2.3 Checks

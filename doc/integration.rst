@@ -605,3 +605,38 @@ While the copied FILL_EN is 1, every pixel of the frame with tcon_valid
 high carries the lane's FILL byte. Latency, strobe rules, flags and
 tcon_rgb at zero while tcon_valid is low are unchanged.
 
+8.2 Figures that moved
+----------------------
+
+The figures of this datasheet that release 1.2 moved are given below, from
+run signoff-1.1 and run signoff-1.2 (``make signoff`` from a fresh clone,
+``runs/eco1.rst``). All others hold as given.
+
+==============================================  ==================  ==================
+Figure                                          Release 1.1         Release 1.2
+==============================================  ==================  ==================
+Power, workload, typical, fill off              31.213 mW           31.464 mW
+Clock tree's share of it                        3.237 mW            3.303 mW
+Registers                                       2,774               2,861
+Clock gates                                     6                   12
+Clock-tree cells                                555                 573
+Placed cells, macros included                   33,039              33,476
+Utilization                                     56.55%              56.92%
+Crossings found by sign-off                     588                 615
+clk mean insertion delay, slow / fast           1.746 / 0.709 ns    1.763 / 0.716 ns
+s_axi_aclk mean insertion delay, slow / fast    0.571 / 0.243 ns    0.582 / 0.247 ns
+clk skew, slow / fast (project's clock report)  0.153 / 0.071 ns    0.142 / 0.076 ns
+SRAM clock lead at slow, mean a macro           0.728 to 0.862 ns   0.739 to 0.875 ns
+Setup slack, func, slow                         +0.780 ns           +0.771 ns
+Setup slack, shift (rst_n bound), slow          +1.219 ns           +1.012 ns
+Hold slack, func / shift, fast                  +0.119 / +0.121 ns  +0.121 / +0.121 ns
+Static IR drop, every TopMetal1 strap fed       0.653 mV            0.655 mV
+Scan chains, flops (chain 0 / chains 1 to 7)    298 / 353 to 354    325 / 353 to 372
+==============================================  ==================  ==================
+
+The shift-mode bound on rst_n fell by 0.21 ns because the new flops' resets
+join the core and register reset trees, which scan_mode feeds straight
+from the port. The port budgets count from the registers' mean clock
+arrival, which moved 17 ps later at slow, and are still met at every corner.
+The hand-off views of release 1.2 are written from the ECO's layout and were
+read back in run signoff-1.2 in the same way as section 7.1 describes.

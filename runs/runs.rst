@@ -30,6 +30,8 @@ closure        final   +0.852     0.000     +0.150     0         0        2,397,
 tree-trials    cts     +0.566     0.000     +0.091     not run   not run  2,397,231
 first-tree     final   +0.813     0.000     +0.142     0         0        2,397,231
 signoff-1.1    final   +0.826     0.000     +0.129     0         0        2,397,231
+eco1-trials    eco1    +0.817     0.000     +0.129     0         0        2,397,231
+signoff-1.2    eco1    +0.817     0.000     +0.129     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -54,6 +56,15 @@ missed the fast skew target on the vias that the flow did not count
 fresh clone on commit 5d8cffc, the tree with the kit's via resistance and the
 ECO's antenna margin, which gave SIGNOFF PASS (``signoff-1.1.rst``).
 
+Release 1.2 adds the solid fill mode by ECO 1 on release 1.1's routed
+database (stage eco1). eco1-trials holds the ECO stage's trials of the
+output copy's clock, of the start flops' clock arrival and of the
+equivalence set-up, the row giving trial D, which the ECO keeps
+(``eco1-trials.rst``). signoff-1.2 is ``make signoff`` from a fresh clone on
+commit 0219b87, which rebuilt release 1.1, signed it off, built the ECO
+on it and signed that off too (``eco1.rst``). Its WNS and hold are the
+ECO stage's own figures on extracted wires.
+
 2 Cells
 =======
 
@@ -69,6 +80,7 @@ final       27,263       32,027  32,968  33,256  33,499
 closure     27,263       32,027  32,968  33,256  33,499
 first-tree  27,263       32,027  32,586  33,204  33,425
 1.1         27,263       32,027  32,570  32,922  33,045
+1.2         27,581       -       -       -       33,482
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
@@ -84,3 +96,9 @@ repair after it both removed and inserted about 800 buffers on the data
 paths.
 Routing adds 352 cells and the ECO stage 123, which repairs setup to
 +0.8 ns on extracted wires.
+
+Release 1.2 (row 1.2, run signoff-1.2) keeps every cell of release 1.1 and
+adds 437: 87 flops, 6 clock gates, 12 leaf buffers and 332 cells of logic,
+buffers and ties (``eco1.rst``). Its synthesized count is release 1.1's
+with the 324 cells of the patch logic.
+
