@@ -13,6 +13,7 @@ set register_period 40.0
 set tile_budget     20.0
 set tcon_budget     20.0
 set axi_budget      20.0
+set core_bound      8.51
 set scan_budget     20.0
 
 source [file join $constraints lfva_clocks.sdc]

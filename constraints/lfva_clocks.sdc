@@ -44,9 +44,10 @@ set_max_fanout 8 [current_design]
 # synchronizer or in a lane's copy of the staged settings, which hold still
 # while the synchronized commit request can load them (a qualified
 # crossing). Only the delay of the crossing itself is bounded, to one core
-# period, which also covers the settings' wires across the die.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks s_axi_aclk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+# period ($core_bound, set by the mode file), which also covers the
+# settings' wires across the die.
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 
 # Hold between asynchronous clocks has no meaning, the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks s_axi_aclk]

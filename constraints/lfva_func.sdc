@@ -13,6 +13,7 @@ set register_period 17.02
 set tile_budget     3.8
 set tcon_budget     3.4
 set axi_budget      8.5
+set core_bound      8.51
 set scan_budget     4.25
 
 source [file join $constraints lfva_clocks.sdc]

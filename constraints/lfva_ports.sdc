@@ -75,11 +75,11 @@ set_input_delay {*}$register -min 0.0          [get_ports scan_en] -add_delay
 # rst_n and s_axi_aresetn are asserted at any time and pass two-stage
 # synchronizers, and scan_mode is static. None has a budget: each counts
 # from the clock edge at the pin, and its delay to the first register is
-# bounded to one core period instead.
+# bounded to one functional core period ($core_bound) instead.
 set asynchronous_inputs [get_ports {rst_n s_axi_aresetn scan_mode}]
 set_input_delay 0.0 {*}$core     [get_ports {rst_n scan_mode}]
 set_input_delay 0.0 {*}$register [get_ports s_axi_aresetn]
-set_max_delay 8.51 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay $core_bound -ignore_clock_latency -from $asynchronous_inputs
 
 # Removal and hold from an asynchronous input are not checked.
 set_false_path -hold -from $asynchronous_inputs
