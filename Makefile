@@ -21,6 +21,7 @@ include signoff/checks.mk
 include formal/formal.mk
 include flow/ir.mk
 include eco/eco1.mk
+include flow/lfva135.mk
 
 .PHONY: help cases check-cases function early ci signoff reports summary capture-timing picture clean
 

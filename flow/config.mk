@@ -15,7 +15,10 @@ export DESIGN_NAME        = lfva
 export DESIGN_NICKNAME    = lfva
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT)/rtl/*.v))
 export VERILOG_TOP_PARAMS = TAPS 4
-export SDC_FILE           = $(PROJECT)/constraints/lfva_func.sdc
+# A speed grade names its own mode files, constraints/NAME_func.sdc and
+# NAME_shift.sdc; release 1.1 builds with lfva.
+LFVA_SDC_NAME            ?= lfva
+export SDC_FILE           = $(PROJECT)/constraints/$(LFVA_SDC_NAME)_func.sdc
 export SYNTH_NETLIST_FILES = $(LFVA_BUILD)/synth/lfva.v
 
 # ----------------------------------------------------------------------

@@ -498,3 +498,11 @@ foreach name $::sram_clock_pins {
     utl::info FLW 955 [format "%-26s lead %.3f ns late at slow, from %s by %s, input slew %.3f ns" $name \
                            [macro_lead $name] $source [[$::macro_buffer($name) getMaster] getName] [lead_slew $name]]
 }
+
+# ----------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------
+
+if {[info exists ::env(LFVA_TRUNK_SPACING)] && $::env(LFVA_TRUNK_SPACING) ne ""} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+}

@@ -10,7 +10,10 @@ SC_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 NUM_CORES    ?= 8
 export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
-include $(FLOW_MK_DIR)/config.mk
+# A speed grade names its own settings, which include release 1.1's and
+# change some of them.
+LFVA_CONFIG ?= $(FLOW_MK_DIR)/config.mk
+include $(LFVA_CONFIG)
 include $(PROJECT)/tools/tools.mk
 
 STAMPS  = $(LFVA_BUILD)/stamps
@@ -19,7 +22,7 @@ REPORTS = $(LFVA_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 MODES   = func shift
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(LFVA_BUILD)/orfs \
+       DESIGN_CONFIG=$(LFVA_CONFIG) WORK_HOME=$(LFVA_BUILD)/orfs \
        LFVA_BUILD=$(LFVA_BUILD) NUM_CORES=$(NUM_CORES)
 
 # Each stage restarts only when the content of its inputs changes. Its
@@ -49,7 +52,8 @@ handoff:   $(STAMPS)/handoff.done
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard $(PROJECT)/constraints/*.sdc) \
                $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
-               $(SLOW_LIB_FILES)
+               $(SLOW_LIB_FILES) \
+               $(LFVA_CONFIG)
 
 $(STAMPS)/synth.hash: FORCE
 	$(call content_hash,synth,$(SYNTH_INPUTS),$(VERILOG_FILES) $(VERILOG_TOP_PARAMS))
@@ -78,7 +82,8 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT)/constraints/*.sdc) \
                    $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(TOOLS_DIR)/tools.mk \
                    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_replace.tcl \
-                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl
+                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl \
+                   $(LFVA_CONFIG)
 
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
 	$(call content_hash,floorplan,$(FLOORPLAN_INPUTS),$(NUM_CORES))
@@ -100,8 +105,10 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 
 PLACE_INPUTS = $(LFVA_BUILD)/floorplan/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
                $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture_regions.tcl \
-               $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/picture.tcl \
-               $(wildcard $(PROJECT)/constraints/*.sdc)
+               $(FLOW_DIR)/pins.tcl $(LFVA_PIN_TABLE) $(FLOW_DIR)/global_place_post.tcl \
+               $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/picture.tcl \
+               $(wildcard $(PROJECT)/constraints/*.sdc) \
+               $(LFVA_CONFIG)
 
 $(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
 	$(call content_hash,place,$(PLACE_INPUTS),$(NUM_CORES))
@@ -118,7 +125,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	cp $(REPORTS)/scan_chains.rpt $(LFVA_BUILD)/place/scan_chains.rpt
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(LFVA_BUILD)/place/lfva.def \
 	    $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl > $(LFVA_BUILD)/place/def.log
-	$(foreach mode,$(MODES),PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(PROJECT)/constraints/lfva_$(mode).sdc \
+	$(foreach mode,$(MODES),PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(PROJECT)/constraints/$(LFVA_SDC_NAME)_$(mode).sdc \
 	    CHECK_REPORT=$(LFVA_BUILD)/place/checks_$(mode).rpt $(LAYOUT) $(FLOW_DIR)/checks.tcl &&) true
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb REPORT_DIR=$(LFVA_BUILD)/place/global \
 	    $(LAYOUT) $(FLOW_DIR)/report.tcl > $(LFVA_BUILD)/place/report_global.log
@@ -135,8 +142,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 STAGE_REPORT = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT) $(FLOW_DIR)/stage_report.tcl
 
 CTS_INPUTS = $(LFVA_BUILD)/place/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
-             $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
-             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc)
+             $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/clock_trunk.tcl \
+             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc) \
+             $(LFVA_CONFIG)
 
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
 	$(call content_hash,cts,$(CTS_INPUTS),$(NUM_CORES))
@@ -162,7 +170,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 
 ROUTE_INPUTS = $(LFVA_BUILD)/cts/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
                $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/route_layers.tcl $(FLOW_DIR)/route_gate.tcl \
-               $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl
+               $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl \
+               $(LFVA_CONFIG)
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
 	$(call content_hash,route,$(ROUTE_INPUTS),$(NUM_CORES))
@@ -194,7 +203,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 ECO_INPUTS = $(LFVA_BUILD)/route/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
              $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/route_layers.tcl \
-             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl
+             $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl \
+             $(LFVA_CONFIG)
 
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	$(call content_hash,eco,$(ECO_INPUTS),$(NUM_CORES))
@@ -219,7 +229,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 # ----------------------------------------------------------------------
 
 FINAL_INPUTS = $(LFVA_BUILD)/eco/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
-               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/picture.tcl
+               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/stage_report.tcl $(FLOW_DIR)/picture.tcl \
+               $(LFVA_CONFIG)
 
 $(STAMPS)/final.hash: FORCE | $(STAMPS)/eco.done
 	$(call content_hash,final,$(FINAL_INPUTS),$(NUM_CORES))

@@ -1,0 +1,53 @@
+# ======================================================================
+# config_135.mk  Settings of the 135 MHz grade, by stage
+# ======================================================================
+
+# The grade is built by the flow's own stages with release 1.1's settings
+# and the changes below. Their derivations are in the grade's document.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# Release 1.2's function: the patched copy of the sources (eco1-source),
+# and the mode files constraints/lfva_135_func.sdc and lfva_135_shift.sdc
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/build/eco1/src/rtl/*.v))
+LFVA_SDC_NAME        = lfva_135
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Every pin is placed from the table taken from release 1.2's final
+# layout, since the pin placer would pick new slots from a new placement.
+export LFVA_PIN_TABLE = $(FLOW_DIR)/lfva135_pins.tsv
+
+# The reset tree and the spare cells join the globally placed cells.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# rst_n and s_axi_aresetn reach their reset pins in shift through trees of
+# buffers built from the register placement, in groups of up to 7 sinks
+export LFVA_RESET_TREE = 1
+
+# Spare groups of 13 cells at a pitch of 220 um over the strip and the
+# lane columns
+export LFVA_SPARE_PREFIX = spare_
+export LFVA_SPARE_PITCH  = 220
+export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 \
+                           sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_buf_2 1 sg13g2_sdfrbp_1 2 \
+                           sg13g2_slgcp_1 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Double spacing on every trunk net of the clock trees, for all layers
+export LFVA_TRUNK_SPACING = *2
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+# Setup target of 0 ns at slow, with 0.2 ns for sign-off's parasitics
+export LFVA_ECO_SETUP_MARGIN = 0.2
