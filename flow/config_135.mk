@@ -45,6 +45,10 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # Double spacing on every trunk net of the clock trees, for all layers
 export LFVA_TRUNK_SPACING = *2
 
+# Every signal port keeps its buffer, which setup repair at global routing
+# took from the tight tile_sof and tile_eol inputs in trial runs
+export LFVA_KEEP_PORT_BUFFERS = 1
+
 # ----------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------

@@ -31,3 +31,8 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 942 "Took [llength $::sram_clock_pins] macro clock pins off $::sram_clock_net."
+
+# A speed grade keeps the port buffers through repair.
+if {[info exists ::env(LFVA_KEEP_PORT_BUFFERS)] && $::env(LFVA_KEEP_PORT_BUFFERS)} {
+    source [file join [file dirname [info script]] port_buffers.tcl]
+}
