@@ -45,3 +45,18 @@ TYP_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 clock-plan: place
 	python3 $(FLOW_DIR)/clock_plan.py $(LFVA_BUILD)/place/lfva.def \
 	    $(firstword $(SLOW_LIB_FILES)) $(TYP_STDCELL_LIB)
+
+# ----------------------------------------------------------------------
+# Capacitance and coupling of the clock trunk
+# ----------------------------------------------------------------------
+
+TRUNK_DEF    = $(LFVA_BUILD)/final/lfva.def
+TRUNK_SPEF   = $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
+TRUNK_REPORT = $(LFVA_BUILD)/final/trunk_coupling.rpt
+
+# The old report is removed first, so that a failed run leaves none.
+.PHONY: trunk-coupling
+trunk-coupling:
+	rm -f $(TRUNK_REPORT)
+	mkdir -p $(dir $(TRUNK_REPORT))
+	python3 $(FLOW_DIR)/trunk_coupling.py $(TRUNK_DEF) $(TRUNK_SPEF) --report $(TRUNK_REPORT)

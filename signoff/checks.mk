@@ -24,6 +24,10 @@ SCAN_STAGE  ?= stitched
 PLACED      ?= 0
 THREADS     ?= 4
 
+# Spare cells carry this prefix (spare_ in the 135 MHz grade). The
+# floorplan and scan checks list them apart; empty, every cell is logic.
+SPARE_PREFIX ?=
+
 OPENROAD    ?= openroad
 PYTHON      ?= python3
 KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
@@ -39,7 +43,7 @@ LAYOUT_ENV    = DEF=$(DEF) ODB=$(ODB) SDC=$(SDC) SPEF_DIR=$(SPEF_DIR) \
 
 check-floorplan:
 	DEF=$(DEF) SYNTH_DEF=$(SYNTH_DEF) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_STAGE=$(SCAN_STAGE) \
-	  $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
+	  SPARE_PREFIX=$(SPARE_PREFIX) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
 
 check-topmetal2:
 	$(KLAYOUT_PY) $(CHECK_SCRIPTS)/topmetal2_check.py --gds $(GDS)
@@ -94,7 +98,7 @@ check-latency:
 	  $(PYTHON) $(CHECK_SCRIPTS)/latency_check.py
 
 check-scan:
-	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) \
+	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) SPARE_PREFIX=$(SPARE_PREFIX) \
 	  $(PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py
 
 check-xstate:
@@ -110,3 +114,38 @@ CHECKS = check-floorplan check-clocks check-sram-lead check-capture check-topmet
 checks: $(CHECKS)
 
 .PHONY: checks $(CHECKS) check-arrival check-arrival-selftest
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Groups, share and reach of the spare cells in a layout that has them,
+# so SPARE_PREFIX must be given. Release 1.1 has none, so the target is
+# not one of CHECKS.
+SPARE_LEFS ?= $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+check-spares:
+	DEF=$(DEF) SPARE_PREFIX=$(SPARE_PREFIX) LEFS="$(SPARE_LEFS)" MACRO_HALO=$(LFVA_MACRO_HALO) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/spare_check.py
+
+.PHONY: check-spares
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Workload power of the final netlist at typical, from the bench's SAIF,
+# with every clock at the period the bench runs it. The limits are the
+# 135 MHz grade's goals.
+# The cells' typical view is the flow's copy, as sign-off reads it; the
+# kit's newer view gave 0.7 mW more switching power on release 1.2.
+POWER_LIMIT_MW       ?= 37.0
+CLOCK_POWER_LIMIT_MW ?= 3.9
+POWER_LIBERTY        ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+check-power:
+	$(LAYOUT_ENV) NETLIST=$(NETLIST) DESIGN_JSON=$(DESIGN_JSON) THREADS=$(THREADS) \
+	  POWER_LIMIT_MW=$(POWER_LIMIT_MW) CLOCK_POWER_LIMIT_MW=$(CLOCK_POWER_LIMIT_MW) CELL_LIBERTY=$(POWER_LIBERTY) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/power_estimate.py
+
+.PHONY: check-power

@@ -30,6 +30,10 @@ proc item {name ok detail} {
   puts [format "  %-22s %-5s %s" $name $verdict $detail]
 }
 
+proc is_spare {inst} {
+  return [expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" [$inst getName]]}]
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / $::dbu_per_um}]
 }
@@ -41,6 +45,10 @@ proc um {dbu} {
 set def_file   [env_or DEF ""]
 set synth_def  [env_or SYNTH_DEF build/lfva/synth/lfva.def]
 set scan_stage [env_or SCAN_STAGE stitched]
+
+# Spare cells, named by a prefix, are counted apart and kept off the scan
+# chains. Without a prefix every cell counts as logic.
+set spare_prefix [env_or SPARE_PREFIX ""]
 
 title "Inputs"
 if {$def_file eq ""} {
@@ -57,6 +65,9 @@ puts "  DEF          $def_file"
 puts "  netlist DEF  $synth_def"
 puts "  settings     [env_or FLOW_CONFIG flow/config.mk]"
 puts "  scan stage   $scan_stage"
+if {$spare_prefix ne ""} {
+  puts "  spare prefix $spare_prefix"
+}
 foreach lef $lef_files {
   puts "  LEF          $lef"
   read_lef $lef
@@ -161,6 +172,8 @@ title "Utilization"
 set cell_area  0.0
 set macro_area 0.0
 set filler_count 0
+set spare_area 0.0
+set spare_count 0
 set unplaced {}
 set macros {}
 set cells {}
@@ -176,6 +189,10 @@ foreach inst [$block getInsts] {
   } elseif {[is_filler $master]} {
     incr filler_count
     lappend cells $inst
+  } elseif {[is_spare $inst]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    lappend cells $inst
   } else {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
@@ -190,6 +207,11 @@ puts [format "  %-22s %12.0f um2" "standard cells" $cell_area]
 puts [format "  %-22s %12.0f um2" "macros" $macro_area]
 puts [format "  %-22s %12.0f um2  (%.1f x %.1f um)" "core" $core_area [um [$core dx]] [um [$core dy]]]
 puts [format "  %-22s %12d" "fill and decap cells" $filler_count]
+if {$spare_prefix ne ""} {
+  puts [format "  %-22s %12.0f um2  (%d cells)" "spare cells" $spare_area $spare_count]
+  puts [format "  %-22s %12.1f%%" "with spare cells" \
+          [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
+}
 item placed [expr {[llength $unplaced] == 0}] \
   "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
 item utilization [expr {$utilization >= $util_min && $utilization <= $util_max}] \
@@ -748,9 +770,12 @@ proc first_stage {inst} {
 
 set all_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[is_flop $master]} {
+  if {[is_flop $master] && [is_spare $inst]} {
+    lappend spare_flops $inst
+  } elseif {[is_flop $master]} {
     lappend all_flops $inst
     if {![is_scan_flop $master]} {
       lappend plain_flops [$inst getName]
@@ -758,6 +783,9 @@ foreach inst $cells {
   }
 }
 puts [format "  %-22s %6d" "flip-flops" [llength $all_flops]]
+if {$spare_prefix ne ""} {
+  puts [format "  %-22s %6d" "spare flip-flops" [llength $spare_flops]]
+}
 item full_scan [expr {[llength $all_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
 
@@ -855,6 +883,16 @@ if {$traced == 0} {
   foreach problem $chain_problems {
     puts "    $problem"
   }
+}
+if {$spare_prefix ne ""} {
+  set stitched_spares {}
+  foreach inst $spare_flops {
+    if {[dict exists $chained [$inst getName]]} {
+      lappend stitched_spares [$inst getName]
+    }
+  }
+  item spare_flops [expr {[llength $stitched_spares] == 0}] \
+    "[llength $stitched_spares] of [llength $spare_flops] spare flops on a chain [lrange $stitched_spares 0 2]"
 }
 
 # ----------------------------------------------------------------------

@@ -93,7 +93,7 @@ def macro_models(sources):
     return files
 
 
-def build(top, files, folder, include=(), defines=(), timescale="1ns/1ps"):
+def build(top, files, folder, include=(), defines=(), timescale="1ns/1ps", options=()):
     if shutil.which("verilator") is None:
         raise CheckError("verilator is not on PATH")
     if os.path.isdir(folder):
@@ -106,6 +106,7 @@ def build(top, files, folder, include=(), defines=(), timescale="1ns/1ps"):
                "-o", "simulation", "-DFUNCTIONAL"]
     command += [f"+incdir+{path}" for path in include]
     command += [f"-D{define}" for define in defines]
+    command += list(options)
     command += list(files)
     log = os.path.join(folder, "build.log")
     with open(log, "w") as handle:

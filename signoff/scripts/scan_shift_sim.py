@@ -50,6 +50,15 @@ endmodule
 """
 
 
+# Instances that have a scan data pin, by name
+def scan_instances(text):
+    names = []
+    for name, pins in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M):
+        if re.search(r"\.SCD\s*\(", pins):
+            names.append(name.lstrip("\\"))
+    return names
+
+
 def top_ports(text, top):
     match = re.search(rf"^\s*module\s+\\?{top}\b(.*?)^\s*endmodule", text, re.M | re.S)
     if not match:
@@ -84,6 +93,7 @@ def main():
     parser.add_argument("--top", default=os.environ.get("TOP", "lfva"))
     parser.add_argument("--seed", type=int, default=int(os.environ.get("SEED", "1")))
     parser.add_argument("--work", default=os.path.join(os.environ.get("CHECK_DIR", "build/checks"), "scan"))
+    parser.add_argument("--spare-prefix", default=os.environ.get("SPARE_PREFIX", ""))
     options = parser.parse_args()
 
     gate_sim.title("Inputs")
@@ -100,10 +110,17 @@ def main():
         if chains != CHAINS:
             raise gate_sim.CheckError(f"scan_in has {chains} bits, not {CHAINS}")
         scan_flops = len(re.findall(r"\.SCD\s*\(", text))
+        # Spare flops are on no chain, so they are not expected back.
+        spare_flops = 0
+        if options.spare_prefix:
+            spare_flops = sum(1 for name in scan_instances(text) if name.startswith(options.spare_prefix))
+            scan_flops -= spare_flops
         if scan_flops == 0:
             raise gate_sim.CheckError("the netlist has no scan flop (no SCD pin)")
         print(f"  netlist      {options.netlist}")
         print(f"  scan flops   {scan_flops}")
+        if options.spare_prefix:
+            print(f"  spare flops  {spare_flops} ({options.spare_prefix}*, on no chain)")
         print(f"  shift        scan_en = scan_mode = 1, both clocks at {PERIOD_NS:g} ns")
 
         # Every chain is shorter than all the scan flops together, so this
