@@ -42,6 +42,18 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # Clock tree
 # ----------------------------------------------------------------------
 
+# The lead is placed within 0.05 ns of 0.85 ns on the tree's estimates,
+# since routing took up to 0.1 ns off it in trials, so that the routed
+# lead keeps to 0.7 to 0.9 ns
+export LFVA_SRAM_LEAD       = 0.85
+export LFVA_SRAM_LEAD_RANGE = 0.05
+
+# A slew aim of 0.19 ns at slow in place of 0.18 ns: at 0.18 ns the tree
+# builder, which spends drive on the timing of the faster clock, built
+# the tree of 599 buffers with 228 sg13g2_buf_8 and 70 sg13g2_buf_16 in
+# trial runs, 4.9 mW at 7.40 ns; at 0.19 ns it built 555 buffers, 3.8 mW
+LFVA_CTS_SLEW = 0.19
+
 # Double spacing on every trunk net of the clock trees, for all layers
 export LFVA_TRUNK_SPACING = *2
 
