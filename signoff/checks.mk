@@ -55,8 +55,11 @@ check-topmetal2:
 check-clocks:
 	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/clock_report.tcl
 
+# LEAD_RANGE bounds each macro's mean lead at slow, where one is derived.
+LEAD_RANGE ?=
+
 check-sram-lead:
-	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/sram_clock_lead.tcl
+	$(LAYOUT_ENV) LEAD_RANGE="$(LEAD_RANGE)" $(OPENROAD_RUN) $(CHECK_SCRIPTS)/sram_clock_lead.tcl
 
 check-capture:
 	DEF=$(DEF) FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/capture_distance.tcl

@@ -52,6 +52,14 @@ puts [format "  %-30s %7s %6s %8s %8s %8s %10s %10s" \
   macro A_CLK flops "lead min" mean max "hold DIN" "hold ADDR"]
 set leads {}
 set worst_hold ""
+
+# A range of each macro's mean lead at slow (LEAD_RANGE, two values in ns)
+# is checked where a layout derives one.
+set lead_range [env_or LEAD_RANGE ""]
+if {$lead_range ne "" && ([llength $lead_range] != 2 || ![string is double -strict [lindex $lead_range 0]]
+                          || ![string is double -strict [lindex $lead_range 1]])} {
+  fail_now "LEAD_RANGE is '$lead_range', not two values in ns"
+}
 set failed 0
 foreach name [lsort [dict keys $macro_clock]] {
   set clock_pin [dict get $macro_clock $name]
@@ -131,8 +139,13 @@ foreach name [lsort [dict keys $macro_clock]] {
       }
     }
   }
+  set mean [expr {$sum / [llength $sorted]}]
   puts [format "  %-30s %7.3f %6d %8.3f %8.3f %8.3f %10s %10s" $name $clock_arrival \
-    [llength $sorted] [lindex $sorted 0] [expr {$sum / [llength $sorted]}] [lindex $sorted end] {*}$shown]
+    [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end] {*}$shown]
+  if {$role eq "slow" && $lead_range ne "" && ($mean < [lindex $lead_range 0] || $mean > [lindex $lead_range 1])} {
+    puts [format "    mean lead %.3f ns is outside %.2f to %.2f ns" $mean {*}$lead_range]
+    set failed 1
+  }
   if {"none" in $shown} {
     puts "    no hold check was read at some of its A_DIN or A_ADDR pins"
   }
