@@ -45,6 +45,11 @@ help:
 	@echo "eco1               ECO 1 on release 1.1's routed database, to the final GDS"
 	@echo "eco1-function      sign-off function checks of the patched copy"
 	@echo "eco1-checks        the project's checks on the ECO's layout"
+	@echo "g135-synth ... g135-final  the 135 MHz grade's layout stages, in build/lfva135"
+	@echo "g135-checks        the project's checks on the grade's layout"
+	@echo "g135-function      sign-off's lock, design and bench checks of the grade"
+	@echo "g135-reports       clock tree, IR estimate, hand-off read-back and capture timing of the grade"
+	@echo "g135-picture       the grade's layout picture, doc/lfva135_layout.png"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -85,7 +90,8 @@ early: place
 # Continuous integration
 # ----------------------------------------------------------------------
 
-CI_STEPS = check-cases function formal place equivalence early ci-floorplan eco1-function
+CI_STEPS = check-cases function formal place equivalence early ci-floorplan eco1-function \
+           g135-function g135-place g135-ci-floorplan g135-equivalence g135-early
 
 ci:
 	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
@@ -109,9 +115,11 @@ ci-floorplan: place
 # the equivalence of the final netlist, and the figures of the run record.
 # Each step's log is kept in build/checks, and every step runs even when
 # one before it fails. Release 1.1 is signed off first, then ECO 1 on its
-# database, whose checks are kept in build/checks/eco1.
+# database, whose checks are kept in build/checks/eco1, then the 135 MHz
+# grade, whose checks are kept in build/checks/lfva_135.
 SIGNOFF_STEPS      = checks equivalence-final formal reports summary
 ECO1_SIGNOFF_STEPS = eco1-checks eco1-equivalence-final eco1-reports eco1-summary
+G135_SIGNOFF_STEPS = g135-checks g135-equivalence-final g135-reports g135-summary
 
 # Figures for the run record and the integration notes, from the final
 # layout and the sign-off run's power and parasitics
@@ -130,11 +138,11 @@ CAPTURE_COPY    = build/$(CAPTURE_NAME)/$(notdir $(CAPTURE_CONFIG))
 capture-timing: final
 	rm -rf build/$(CAPTURE_NAME) build/signoff/$(CAPTURE_NAME)
 	mkdir -p build/$(CAPTURE_NAME)
-	awk '{ print } /^sdc  = \["constraints\/lfva_shift.sdc"\]/ { \
+	awk '{ print } /^sdc  = \["constraints\/$(LFVA_SDC_NAME)_shift.sdc"\]/ { \
 	        print ""; print "[[mode]]"; print "name = \"capture\""; \
-	        print "sdc  = [\"constraints/lfva_capture.sdc\"]" }' $(CAPTURE_CONFIG) \
+	        print "sdc  = [\"constraints/$(LFVA_SDC_NAME)_capture.sdc\"]" }' $(CAPTURE_CONFIG) \
 	    | sed 's/^modes  = \["shift"\]/modes  = ["shift", "capture"]/' > $(CAPTURE_COPY)
-	test $$(grep -c -e "^name = \"capture\"" -e "lfva_capture.sdc" -e "\"shift\", \"capture\"" $(CAPTURE_COPY)) -eq 3
+	test $$(grep -c -e "^name = \"capture\"" -e "$(LFVA_SDC_NAME)_capture.sdc" -e "\"shift\", \"capture\"" $(CAPTURE_COPY)) -eq 3
 	$(SIGNOFF) run $(CAPTURE_COPY) -j $(JOBS) --only $(CAPTURE_CHECKS) --out build/signoff/$(CAPTURE_NAME)
 
 summary:
@@ -142,7 +150,7 @@ summary:
 
 define signoff_steps
 	for step in $(1); do \
-	    log=$(2)/$${step#eco1-}.log; \
+	    name=$${step#eco1-}; log=$(2)/$${name#g135-}.log; \
 	    $(MAKE) --no-print-directory -k $$step 2>&1 | tee $$log; \
 	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
 	    else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
@@ -150,17 +158,22 @@ define signoff_steps
 endef
 
 signoff:
-	rm -rf build/lfva build/eco1 build/signoff build/checks build/capture build/capture_eco1
+	rm -rf build/lfva build/eco1 build/lfva135 build/signoff build/checks build/capture build/capture_eco1 \
+	    build/capture_135
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco1-source eco1
-	mkdir -p build/checks/eco1
+	$(MAKE) --no-print-directory g135-final
+	mkdir -p build/checks/eco1 build/checks/lfva_135
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva 2>&1 | tee build/checks/signoff.log; \
 	    failed=$$(( $${PIPESTATUS[0]} != 0 )); \
 	    $(call signoff_steps,$(SIGNOFF_STEPS),build/checks); \
 	    $(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff/lfva_eco1 2>&1 | tee build/checks/eco1/signoff.log; \
 	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) )); \
 	    $(call signoff_steps,$(ECO1_SIGNOFF_STEPS),build/checks/eco1); \
-	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log; \
+	    $(SIGNOFF) run $(G135_SIGNOFF) -j $(JOBS) --out build/signoff/lfva_135 2>&1 | tee build/checks/lfva_135/signoff.log; \
+	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) )); \
+	    $(call signoff_steps,$(G135_SIGNOFF_STEPS),build/checks/lfva_135); \
+	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log build/checks/lfva_135/signoff.log; \
 	    test $$failed -eq 0
 
 # ----------------------------------------------------------------------

@@ -30,18 +30,19 @@ $(addprefix g135-,$(G135_STAGES)): g135-%: eco1-source
 # ----------------------------------------------------------------------
 
 # The checks of release 1.1 on the grade's files and settings, with the
-# spare cells read apart, the latency with fill on, and the spare cells'
-# own check.
+# spare cells read apart, the latency with fill on, the spare cells' own
+# check and the workload power, which sign-off gives no figure of for the
+# grade (signoff/pending).
 G135_CHECK_VARS = DEF=build/lfva135/lfva/final/lfva.def SYNTH_DEF=build/lfva135/lfva/synth/lfva.def \
                   ODB=build/lfva135/lfva/final/lfva.odb GDS=build/lfva135/lfva/final/lfva.gds \
                   NETLIST=build/lfva135/lfva/final/lfva.v SPEF_DIR=build/signoff/lfva_135/parasitics \
                   SDC=constraints/lfva_135_func.sdc FLOW_CONFIG=flow/config_135.mk \
                   DESIGN_JSON=signoff/lfva_135.design.json CLONES=build/eco1/src/rtl/clones.txt \
                   XSTATE_BENCH=build/eco1/src/tb/lfva_xstate_tb.sv CHECK_DIR=build/checks/lfva_135 \
-                  SPARE_PREFIX=$(G135_SPARE_PREFIX)
+                  SPARE_PREFIX=$(G135_SPARE_PREFIX) LEAD_RANGE="0.7 0.9"
 G135_SPARE_PREFIX = spare_
 
-G135_CHECKS = $(addprefix g135-,$(CHECKS)) g135-check-latency-fill g135-check-spares
+G135_CHECKS = $(addprefix g135-,$(CHECKS)) g135-check-latency-fill g135-check-spares g135-check-power
 
 .PHONY: g135-checks $(G135_CHECKS)
 g135-checks: $(G135_CHECKS)
@@ -83,9 +84,14 @@ g135-equivalence-final: g135-final
 # ----------------------------------------------------------------------
 
 .PHONY: g135-reports g135-handoff g135-handoff-readback g135-summary
+# The power of each instance comes from the project's own power check
+# (g135-check-power), since sign-off gives none for the grade.
+G135_POWER = $(PROJECT)/build/checks/lfva_135/power/instances.tsv
+
 g135-reports:
-	$(MAKE) --no-print-directory clock-tree-report $(G135_VARS) SIGNOFF_RUN=$(PROJECT)/build/signoff/lfva_135
-	$(MAKE) --no-print-directory ir-estimate-run $(G135_VARS) IR_POWER=$(PROJECT)/build/signoff/lfva_135/power/instances.tsv
+	$(MAKE) --no-print-directory clock-tree-report $(G135_VARS) SIGNOFF_RUN=$(PROJECT)/build/signoff/lfva_135 \
+	    POWER_FILE=$(G135_POWER)
+	$(MAKE) --no-print-directory ir-estimate-run $(G135_VARS) IR_POWER=$(G135_POWER)
 	$(MAKE) --no-print-directory g135-handoff-readback
 	$(MAKE) --no-print-directory capture-timing $(G135_VARS) CAPTURE_CONFIG=$(G135_SIGNOFF) \
 	    CAPTURE_NAME=capture_135
@@ -105,3 +111,9 @@ endif
 
 g135-summary:
 	RUN_DIR=build/signoff/lfva_135 CHECK_LOGS=build/checks/lfva_135 $(PYTHON) flow/run_summary.py
+
+# The README's picture of the grade
+.PHONY: g135-picture
+g135-picture: g135-final
+	PLACED_DEF=$(G135_BUILD)/final/lfva.def PICTURE_FILE=$(PROJECT)/doc/lfva135_layout.png PICTURE_WIDTH=900 \
+	    $(PICTURE) $(FLOW_DIR)/picture.tcl > $(G135_BUILD)/final/readme_picture.log

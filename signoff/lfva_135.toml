@@ -1,0 +1,233 @@
+# ======================================================================
+# lfva_135.toml  Sign-off settings of the 135 MHz grade
+# ======================================================================
+
+include = "signoff/lfva_135.limits.toml"
+design  = "signoff/lfva_135.design.json"
+
+# The grade's synthesis of the patched copy and its own layout, built by
+# make g135-final
+[files]
+synth = "build/lfva135/lfva/synth/lfva.v"
+def   = "build/lfva135/lfva/final/lfva.def"
+gds   = "build/lfva135/lfva/final/lfva.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lfva_135_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lfva_135_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]",
+          "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "no register has a bit above 23, and bits not listed read as zero (specification, section 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and no register has a bit in byte lane 3 (specification, section 6)"
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "each reset is asserted at any time and enters only the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and both resets are held inactive while the chains shift"
+
+# ----------------------------------------------------------------------
+# Settings commit
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.commit_request_q"]
+reason = "four-phase commit request, held until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.commit_ack_q"]
+reason = "four-phase commit acknowledge, held until the synchronized request falls"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.kx_q", "u_regs.ky_q", "u_regs.u0_q", "u_regs.coef_q", "u_regs.fill_q", "u_regs.test_q"]
+gated_by = ["u_settings.settings_load_lane_q"]
+reason   = "staged settings, FILL and TEST included, hold still while PENDING is set, and the lanes load them only in the frame-start cycle that the synchronized request enables"
+
+# ----------------------------------------------------------------------
+# Status events
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_settings.event_request_q"]
+reason = "each event request is held until its synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.event_seen_q"]
+reason = "each event acknowledge follows its synchronized request and is held while the request stays high"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement, so the synthesized netlist has neither"
+
+# ----------------------------------------------------------------------
+# Outline and pins of release 1.2
+# ----------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco1/final/lfva.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes the 117.5 MHz block's place in the chip, so its outline and pins are release 1.2's; the pins are placed from a table taken from that layout"
+
+# ----------------------------------------------------------------------
+# Targets of the grade
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.001
+
+[[goal]]
+figure = "power_mw"
+max    = 37.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 3.9
+
+# ----------------------------------------------------------------------
+# Own checks, each seen to fail on a planted bad input
+# ----------------------------------------------------------------------
+
+[[fault]]
+name    = "floorplan_turned_sram"
+build   = 'sed -i -E "/u_lane0[^ ]*u_sram_lo[^ ]* RM_IHPSG13_/s/\) N ;/) S ;/" build/lfva135/lfva/final/lfva.def'
+command = "make g135-check-floorplan"
+says    = "u_sram_lo R180"
+needs   = ["build/lfva135/lfva/final/lfva.def", "build/lfva135/lfva/synth/lfva.def"]
+
+[[fault]]
+name    = "clocks_stopped_clk"
+build   = 'echo "set_case_analysis 0 [get_ports clk]" >> constraints/lfva_135_func.sdc'
+command = "make g135-check-clocks"
+says    = "no register clock pin with an arrival"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "sram_lead_hold"
+build   = 'echo "set_clock_uncertainty -hold 3.0 [get_clocks clk]" >> constraints/lfva_135_func.sdc'
+command = "make g135-check-sram-lead"
+says    = "hold into the macros is negative"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "topmetal2_straps"
+build   = '''$PYTHON_EXE -c "import klayout.db as k; l=k.Layout(); l.read('build/lfva135/lfva/final/lfva.gds'); s=l.top_cells()[0].shapes(l.layer(134, 0)); s.insert(k.DBox(100, 100, 120, 300)); s.insert(k.DBox(122, 100, 142, 300)); l.write('build/lfva135/lfva/final/lfva.gds')"'''
+command = "make g135-check-topmetal2"
+says    = "FAIL (shapes, TM2.bR)"
+needs   = ["build/lfva135/lfva/final/lfva.gds"]
+
+[[fault]]
+name    = "lane_slack_unclocked"
+build   = 'echo "set_false_path -to [get_clocks clk]" >> constraints/lfva_135_func.sdc'
+command = "make g135-check-lane-slack"
+says    = "a stage has no constrained endpoint"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "clones_unknown_register"
+build   = 'echo "u_lane0.no_such_clone*" >> build/eco1/src/rtl/clones.txt'
+command = "make g135-check-clones"
+says    = "matches no register in the netlist"
+needs   = ["build/lfva135/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "latency_cut_valid"
+build   = 'sed -i "s/(tcon_valid)/()/" build/lfva135/lfva/final/lfva.v'
+command = "make g135-check-latency"
+says    = "latency differs"
+needs   = ["build/lfva135/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "scan_cut_link"
+build   = '''sed -i -E "0,/\.SCD\(([^s)]|s[^p])[^)]*\)/s//.SCD(1'b0)/" build/lfva135/lfva/final/lfva.v'''
+command = "make g135-check-scan"
+says    = "does not return the pattern"
+needs   = ["build/lfva135/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "xstate_no_reset"
+build   = '''sed -i "s/\.RESET_B([^)]*)/.RESET_B(1'b1)/g" build/lfva135/lfva/final/lfva.v'''
+command = "make g135-check-xstate"
+says    = "XSTATE FAIL"
+needs   = ["build/lfva135/lfva/final/lfva.v"]
+
+[[fault]]
+name    = "capture_flop_moved"
+build   = '''sed -i -E "0,/(u_lane2\.u_select\.word[^ ]* [^ ]+ \+ PLACED \( )[0-9]+ [0-9]+/s//\\120160 20160/" build/lfva135/lfva/final/lfva.def'''
+command = "make g135-check-capture"
+says    = "capture registers or pins miss the rule"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "spare_group_missing"
+build   = 'sed -i -E "/^ +- spare_lane1_g09_/d" build/lfva135/lfva/final/lfva.def'
+command = "make g135-check-spares"
+says    = "FAIL: reach"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+[[fault]]
+name    = "power_heavy_outputs"
+build   = 'echo "set_load 20.0 [all_outputs]" >> constraints/lfva_135_func.sdc'
+command = "make g135-check-power"
+says    = "is above 37.0 mW"
+needs   = ["build/lfva135/lfva/final/lfva.v", "build/lfva135/lfva/final/lfva.def"]
+
+[[fault]]
+name    = "sram_lead_late_macro"
+build   = 'echo "set_load 0.1 [get_nets sram_clock_u_lane1_u_sram_hi]" >> constraints/lfva_135_func.sdc'
+command = "make g135-check-sram-lead"
+says    = "is outside 0.70 to 0.90 ns"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
