@@ -27,6 +27,20 @@ specification, whose sections are cited. Tests are testbench runs (+test=...)
 and model cases, and runs are the layout measurements of the specification,
 section 14.
 
+Rows G1 to G14 were found on the plan of the 135 MHz grade (the grade's
+document, its settings, scripts and sign-off configuration) and on its trial
+layouts by an engineer who had no part in the plan, working cases through it,
+after the first trial runs of the grade and before its clean sign-off run: the
+bench's register clock against sign-off's power item, the shift-mode reset
+bound at 7.40 ns, the frozen pins, the spare cells in scan and in a later
+change, the clock trunk and leaves under a later change in metal alone, and
+the SRAM clock lead at 7.40 ns. Their figures are those of the trial layouts,
+and the grade's run record gives the final ones. Rows G15 to G19 are the five
+cases that the grade's change request itself settles. The grade's fixes are in
+its settings and scripts and in the document Adze-LFVA 135 MHz grade, cited as
+135 MHz grade with its section, and they are covered by the grade's make
+targets, sign-off checks and runs.
+
 The faults and their fixes are listed below.
 
 ====  ============================================  ========  ============================================  ==============================
@@ -199,4 +213,130 @@ E8    A new sink on an existing leaf moves the      serious   New leaf buffers o
 E9    The sign-off command builds nothing, so the   minor     CI builds the patched copy first (make        CI from a fresh clone with an
       ECO's function checks would fail on an                  eco1-function).                               empty build folder
       empty build folder.
+G1    The bench runs s_axi_aclk at 14.807 ns, so    minor     None. A copy of the configuration with that   Sign-off sdc on the copy (run
+      sign-off's power item refuses it against the            mode failed sign-off's sdc check in five      pmode), make g135-check-power
+      signed-off 17.02 ns, and the power, IR and              items (uncertainty, input and output delay,
+      goals items stand as four 'tool:' rows. A               driver, load), because no [[timing.clock]]
+      third mode at the bench's period (the func              or [[timing.port]] of the locked limits
+      SDC with s_axi_aclk at 14.81 ns, and [power]            names the mode. The four 'tool:' rows stay,
+      mode = "power") would give sign-off a clock             and make g135-check-power stands in (135 MHz
+      it accepts, and the register domain keeps               grade, section 9).
+      about +0.34 ns in it.
+G2    The trial layout took 37.72 mW in all and     serious   A slew aim of 0.19 ns for the grade           make g135-check-power (limits
+      4.87 mW in the clock tree (typical,                     (flow/config_135.mk), because the tree        37.0 and 3.9 mW), the
+      workload, sign-off's instance power) against            builder spends drive on the timing of the     clock-tree report
+      37.0 and 3.9 mW. At the slew aim of 0.18 ns             faster clock. At 0.19 ns it built 555
+      its tree held 599 buffers and 12 gates, 611             buffers (64 sg13g2_buf_8, 12 sg13g2_buf_16),
+      cells against 600, with 228 sg13g2_buf_8 and            and make g135-check-power gives 3.84 mW in
+      70 sg13g2_buf_16 where release 1.2 has 53               the clock network and 36.39 mW in all
+      and 9. No check failed on the tree's size or            (135 MHz grade, section 4). No check of the
+      power.                                                  project's own fails on the tree's cell count
+                                                              yet, which is listed as open.
+G3    The recorded sign-off figures                 minor     The grade's rows are recorded by a sign-off   Sign-off record
+      (runs/signoff.csv) held rows for lfva and               run with --record on the final layout and
+      lfva_eco1 only, so sign-off's record check              committed.
+      of lfva_135 would fail ("has no row for
+      lfva_135") and make signoff would end with
+      SIGNOFF FAIL.
+G4    The planted fault scan_cut_link tied the      serious   The fault's sed skips the SCD nets of the     Sign-off faults
+      first SCD pin of the final netlist low. That            spare cells, which carry the spare prefix,    (scan_cut_link)
+      pin belonged to the spare flop                          and so cuts a link of a chain
+      spare_ctl_g00_c10, whose SCD is tied low                (u_axi_reset.delay1_q on the trial netlist).
+      already, so the shift simulation passed, the
+      fault went uncaught and sign-off's faults
+      check failed.
+G5    u_lane1.u_sram_hi had a mean lead of          serious   The grade places each lead within 0.05 ns of  make g135-check-sram-lead,
+      0.689 ns at slow (lowest pin 0.643 ns)                  0.85 ns, and check-sram-lead fails when a     fault sram_lead_late_macro
+      against 0.7 to 0.9 ns. The clock tree stage             macro's mean lead at slow leaves LEAD_RANGE
+      had placed it at 0.706 ns and routing took              (0.7 to 0.9 ns for the grade). A planted
+      it below the range, yet check-sram-lead                 0.1 pF on one macro's clock net fails it
+      passed, since it failed only on negative                (135 MHz grade, section 5).
+      hold.
+G6    In shift mode at slow the worst rst_n path    minor     None. The path keeps positive slack (about    Sign-off slack, shift mode
+      ran to u_lane1.u_blend.component[3]/D                   +1.3 ns on the trial, the run record gives
+      through the gate of the port reset and a net            the final figure) and sign-off times it in
+      that repair had built (slew 1.08 ns, 3.21 ns            shift mode (135 MHz grade, section 6). A
+      from the multiplexer to the D pin). It kept             tree on the port reset nets is listed as
+      +1.325 ns against +2.260 ns at the RESET_B              open work.
+      pins, and +0.814 ns on an earlier build. No
+      tree serves that net, and the reset tree's
+      estimate timed the RESET_B pins only.
+G7    The reset tree's slew aim of 0.10 ns was      minor     None for the tree, since the bound keeps      Sign-off slack, shift mode
+      meant to keep repair from putting buffers in            over 2 ns at the reset pins. The document's
+      series on it, but placement's repair                    reason for the 0.10 ns aim is corrected
+      buffered 10 of its nets and global routing 5            (135 MHz grade, section 6).
+      more. The longest branch held four stages
+      more than designed, of 0.16 to 0.19 ns each.
+G8    On the 85 trunk nets whose wires ECO 1 left   serious   The rule stays as a reduction of coupling,    make trunk-coupling on the
+      in place, the new wires ran 153 um beside               not a bound, and the document says so. It     grade, check-arrival in a
+      them on the next track and 1,890 um two                 gives the procedure for a later change in     later change (open)
+      tracks off, and crossed them 1,913 times on             metal alone: route blockages on the layers
+      the layers above and below. At about 0.03 fF            above and below the trunk wires, drawn from
+      a crossing, the crossings gave most of the              the trunk's own wires, and a crossing budget
+      102 fF that these nets gained, and double               checked with the arrival check against the
+      spacing allows all of them, so it cannot                grade's clock report (135 MHz grade,
+      keep a change of ECO 1's size under 10 ps.              section 4.1).
+G9    Of the leaf nets whose wires ECO 1 left in    minor     None. The document states that leaves on      check-arrival in a later
+      place, 22 gained more than 1 fF, and                    sg13g2_buf_1 move most (135 MHz grade,        change
+      clknet_leaf_26_s_axi_aclk gained 3.33 fF on             section 4.1).
+      a sg13g2_buf_2 (about 8 ps). The same on one
+      of the grade's 32 leaves driven by
+      sg13g2_buf_1 gives about 15 ps, over the
+      10 ps allowed through a leaf alone.
+G10   A detour to the farthest group and back,      minor     A change on the weight and blend stages       make g135-check-spares
+      2 x 220 um behind an x1 drive, costs about              takes the nearest group and drives its long   (reach), the run record's
+      0.38 ns. The trial's worst setup slack was              leg with the group's buffer, and the          slack
+      +0.350 ns, and 315 endpoints were under                 document states the detour against the final
+      0.6 ns, all in the lanes' weight and blend              slack (135 MHz grade, section 7.2).
+      stages, so a change there could not use that
+      group.
+G11   A spare flop taken into use is clocked from   minor     None. The document names these groups' case,  none yet (open)
+      a nearby leaf with fewer than 8 sinks, but              and a change that needs a register there
+      the nearest such leaf pin lay 157.7 um from             also balances the leaf (135 MHz grade,
+      spare_lane2_g01 and 156.1 um from                       section 7.2).
+      spare_ctl_g00. About 22 fF of new clock wire
+      moves the other sinks of a sg13g2_buf_2 leaf
+      by about 50 ps.
+G12   Sign-off's frozen check compares signal pins  minor     None in the frozen check. The supply pins     make g135-handoff-readback
+      only, so the VDD and VSS pins on TopMetal1,             come from the unchanged floorplan and grid,   (abstract)
+      which the chip's grid meets, were not                   and the hand-off read-back compares the
+      compared with release 1.2's. They were                  abstract with the layout (135 MHz grade,
+      identical in the trial.                                 section 8).
+G13   make handoff depends on g135-handoff and so   minor     None. make handoff writes the views of both   make -n handoff
+      builds the grade from synthesis to GDS,                 parts as intended, and the README says so.
+      while the README said that it writes
+      release 1.2's views.
+G14   The document's figures differed from the      minor     The document gives no trial figures other     The grade's run record
+      trial layouts: the trunk rule on 120 nets               than the inputs of its derivations, and the
+      against 143, 460 leaf nets against 470, a               run record gives the final ones.
+      group spread over 23 um against 30.7 um, and
+      2% of the wire in the trunk against 2.3%,
+      with 14% more first-route overflow than
+      release 1.1.
+G15   The locked bench runs s_axi_aclk at twice     minor     The design file states s_axi_aclk at          Sign-off bench (16 items), the
+      the core period plus 7 ps, 14.807 ns at                 14.81 ns with a target of 17.02 ns, so the    power stand-in (make
+      7.40 ns, and sign-off's bench check wants               bench check passes, and the SDC and limits    g135-check-power)
+      every stated period applied by a run of the             keep 17.02 ns. Sign-off's power item then
+      bench, so a design file stating 17.02 ns                gives no figure, which the 'tool:' rows
+      fails it.                                               record (135 MHz grade, section 9).
+G16   In shift mode release 1.2's chain of about    serious   Balanced buffer trees on the bypassed reset   Sign-off slack in shift mode,
+      25 repair buffers took about 7.50 ns of the             nets, built after global placement            the reset tree report
+      reset bound (+1.012 ns at 8.51 ns), so at               (flow/reset_tree.tcl; 135 MHz grade,
+      7.40 ns it would miss the bound by about                section 6).
+      0.1 ns.
+G17   A new placement lets the pin placer pick new  serious   Every pin is placed from a table taken once   Sign-off frozen (ports, pins,
+      slots, so the grade's pins would leave                  from release 1.2's final DEF                  pin_order, outline)
+      release 1.2's places and the chip could not             (flow/lfva135_pins.tsv by
+      take either part in the same place.                     flow/pin_record.py; 135 MHz grade,
+                                                              section 8).
+G18   The spare flops are outside the scan chains,  minor     Both checks take the spare prefix             make g135-check-floorplan,
+      so the floorplan and shift checks would                 (SPARE_PREFIX, empty by default) and list     g135-check-scan
+      count them as missing from the chains and               the spare flops apart (135 MHz grade,
+      fail.                                                   section 7.3).
+G19   ECO 1 moved every start flop's clock 3.6 to   serious   Double spacing on every trunk net             make trunk-coupling
+      42.0 ps later at slow, against 10 ps,                   (flow/clock_trunk.tcl), and the trunk
+      through new wires beside and across trunk               coupling report gives its figures against
+      wires that did not change. A later change of            release 1.2 (135 MHz grade, section 4.1).
+      the grade in metal alone meets the same                 Row G8 gives what the rule does not bound.
+      trunk.
 ====  ============================================  ========  ============================================  ==============================
