@@ -71,13 +71,13 @@ g135-early: g135-place
 g135-ci-floorplan: g135-place
 	$(MAKE) --no-print-directory check-floorplan $(G135_CHECK_VARS) DEF=build/lfva135/lfva/place/lfva.def
 
-# The grade's netlists against the patched RTL, with the spare cells left
-# out, since no RTL holds them
+# The grade's netlists against the patched RTL. The spare cells drive
+# nothing, so the equivalence drops them with the fill cells.
 g135-equivalence: g135-place
-	$(MAKE) --no-print-directory equivalence $(G135_VARS) STRIP_PREFIX=$(G135_SPARE_PREFIX)
+	$(MAKE) --no-print-directory equivalence $(G135_VARS)
 
 g135-equivalence-final: g135-final
-	$(MAKE) --no-print-directory equivalence-final $(G135_VARS) STRIP_PREFIX=$(G135_SPARE_PREFIX)
+	$(MAKE) --no-print-directory equivalence-final $(G135_VARS)
 
 # ----------------------------------------------------------------------
 # Reports, hand-off views and the run's summary

@@ -154,7 +154,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $values $name]} {
     set row [dict get $values $name]
   }
-  puts $stream [join [concat [list $name [[$inst getMaster] getName]] [lmap value $row {format %.6e $value}]] \t]
+  # Names are written without the DEF's escapes, as the clock-tree report
+  # and the IR estimate look them up.
+  puts $stream [join [concat [list [string map {\\ {}} $name] [[$inst getMaster] getName]] \
+                          [lmap value $row {format %.6e $value}]] \t]
   set sum [expr {$sum + [lindex $row 3]}]
   incr rows
 }
