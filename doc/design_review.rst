@@ -27,16 +27,17 @@ specification, whose sections are cited. Tests are testbench runs (+test=...)
 and model cases, and runs are the layout measurements of the specification,
 section 14.
 
-Rows G1 to G14 were found on the plan of the 135 MHz grade (the grade's
-document, its settings, scripts and sign-off configuration) and on its trial
-layouts by an engineer who had no part in the plan, working cases through it,
-after the first trial runs of the grade and before its clean sign-off run: the
+Rows G1 to G14 were found by an independent review of the plan of the 135
+MHz grade (the grade's document, its settings, scripts and sign-off
+configuration) and of its trial layouts, made apart from the plan's
+derivations by working cases through them, after the first trial runs of
+the grade and before its clean sign-off run: the
 bench's register clock against sign-off's power item, the shift-mode reset
 bound at 7.40 ns, the frozen pins, the spare cells in scan and in a later
 change, the clock trunk and leaves under a later change in metal alone, and
 the SRAM clock lead at 7.40 ns. Their figures are those of the trial layouts,
 and the grade's run record gives the final ones. Rows G15 to G19 are the five
-cases that the grade's change request itself settles. The grade's fixes are in
+cases that the grade's targets settle (135 MHz grade, section 10). The grade's fixes are in
 its settings and scripts and in the document Adze-LFVA 135 MHz grade, cited as
 135 MHz grade with its section, and they are covered by the grade's make
 targets, sign-off checks and runs.
@@ -222,9 +223,9 @@ G1    The bench runs s_axi_aclk at 14.807 ns, so    minor     None. A copy of th
       mode = "power") would give sign-off a clock             and make g135-check-power stands in (135 MHz
       it accepts, and the register domain keeps               grade, section 9).
       about +0.34 ns in it.
-G2    The trial layout took 37.72 mW in all and     serious   A slew aim of 0.19 ns for the grade           make g135-check-power (limits
+G2    The trial layout took 37.39 mW in all and     serious   A slew aim of 0.19 ns for the grade           make g135-check-power (limits
       4.87 mW in the clock tree (typical,                     (flow/config_135.mk), because the tree        37.0 and 3.9 mW), the
-      workload, sign-off's instance power) against            builder spends drive on the timing of the     clock-tree report
+      workload, the project's estimate) against               builder spends drive on the timing of the     clock-tree report
       37.0 and 3.9 mW. At the slew aim of 0.18 ns             faster clock. At 0.19 ns it built 555
       its tree held 599 buffers and 12 gates, 611             buffers (64 sg13g2_buf_8, 12 sg13g2_buf_16),
       cells against 600, with 228 sg13g2_buf_8 and            and make g135-check-power gives 3.84 mW in
@@ -232,12 +233,11 @@ G2    The trial layout took 37.72 mW in all and     serious   A slew aim of 0.19
       and 9. No check failed on the tree's size or            (135 MHz grade, section 4). No check of the
       power.                                                  project's own fails on the tree's cell count
                                                               yet, which is listed as open.
-G3    The recorded sign-off figures                 minor     The grade's rows are recorded by a sign-off   Sign-off record
-      (runs/signoff.csv) held rows for lfva and               run with --record on the final layout and
-      lfva_eco1 only, so sign-off's record check              committed.
-      of lfva_135 would fail ("has no row for
-      lfva_135") and make signoff would end with
-      SIGNOFF FAIL.
+G3    The recorded sign-off figures held rows for   minor     The grade's rows are recorded by sign-off     Sign-off record
+      lfva and lfva_eco1 only, so sign-off's                  run rec135 with --record on the final
+      record check of lfva_135 would fail ("has               layout and committed.
+      no row for lfva_135") and make signoff
+      would end with SIGNOFF FAIL.
 G4    The planted fault scan_cut_link tied the      serious   The fault's sed skips the SCD nets of the     Sign-off faults
       first SCD pin of the final netlist low. That            spare cells, which carry the spare prefix,    (scan_cut_link)
       pin belonged to the spare flop                          and so cuts a link of a chain
@@ -253,12 +253,13 @@ G5    u_lane1.u_sram_hi had a mean lead of          serious   The grade places e
       passed, since it failed only on negative                (135 MHz grade, section 5).
       hold.
 G6    In shift mode at slow the worst rst_n path    minor     None. The path keeps positive slack (about    Sign-off slack, shift mode
-      ran to u_lane1.u_blend.component[3]/D                   +1.3 ns on the trial, the run record gives
-      through the gate of the port reset and a net            the final figure) and sign-off times it in
-      that repair had built (slew 1.08 ns, 3.21 ns            shift mode (135 MHz grade, section 6). A
-      from the multiplexer to the D pin). It kept             tree on the port reset nets is listed as
-      +1.325 ns against +2.260 ns at the RESET_B              open work.
-      pins, and +0.814 ns on an earlier build. No
+      ran to u_lane1.u_blend.component[3]/D                   +1.3 ns on the trial; the grade's run
+      through the gate of the port reset and a net            record, section 2, gives the final figure)
+      that repair had built (slew 1.08 ns, 3.21 ns            and sign-off times it in
+      from the multiplexer to the D pin). On an               shift mode (135 MHz grade, section 6). A
+      intermediate trial build it kept +1.325 ns              tree on the port reset nets is listed as
+      against +2.260 ns at the RESET_B pins, and              open work.
+      +0.814 ns on an earlier build. No
       tree serves that net, and the reset tree's
       estimate timed the RESET_B pins only.
 G7    The reset tree's slew aim of 0.10 ns was      minor     None for the tree, since the bound keeps      Sign-off slack, shift mode
@@ -285,11 +286,11 @@ G9    Of the leaf nets whose wires ECO 1 left in    minor     None. The document
       10 ps allowed through a leaf alone.
 G10   A detour to the farthest group and back,      minor     A change on the weight and blend stages       make g135-check-spares
       2 x 220 um behind an x1 drive, costs about              takes the nearest group and drives its long   (reach), the run record's
-      0.38 ns. The trial's worst setup slack was              leg with the group's buffer, and the          slack
-      +0.350 ns, and 315 endpoints were under                 document states the detour against the final
-      0.6 ns, all in the lanes' weight and blend              slack (135 MHz grade, section 7.2).
-      stages, so a change there could not use that
-      group.
+      0.38 ns. The worst setup slack of an                    leg with the group's buffer, and the          slack
+      intermediate trial build was +0.350 ns, and             document states the detour against the final
+      315 endpoints were under 0.6 ns, all in the             slack of +0.384 ns (135 MHz grade, section
+      lanes' weight and blend stages, so a change             7.2).
+      there could not use that group.
 G11   A spare flop taken into use is clocked from   minor     None. The document names these groups' case,  none yet (open)
       a nearby leaf with fewer than 8 sinks, but              and a change that needs a register there
       the nearest such leaf pin lay 157.7 um from             also balances the leaf (135 MHz grade,
@@ -300,12 +301,13 @@ G11   A spare flop taken into use is clocked from   minor     None. The document
 G12   Sign-off's frozen check compares signal pins  minor     None in the frozen check. The supply pins     make g135-handoff-readback
       only, so the VDD and VSS pins on TopMetal1,             come from the unchanged floorplan and grid,   (abstract)
       which the chip's grid meets, were not                   and the hand-off read-back compares the
-      compared with release 1.2's. They were                  abstract with the layout (135 MHz grade,
-      identical in the trial.                                 section 8).
+      compared with release 1.2's. They were                  abstract with the layout (the integration
+      identical in the trial.                                 notes, section 7.1).
 G13   make handoff depends on g135-handoff and so   minor     None. make handoff writes the views of both   make -n handoff
-      builds the grade from synthesis to GDS,                 parts as intended, and the README says so.
-      while the README said that it writes
-      release 1.2's views.
+      builds the grade from synthesis to GDS,                 parts as intended, and the block's overview
+      while the block's overview (Adze-LFVA,                  says so (Adze-LFVA, section 3).
+      section 3) said that it writes release 1.2's
+      views.
 G14   The document's figures differed from the      minor     The document gives no trial figures other     The grade's run record
       trial layouts: the trunk rule on 120 nets               than the inputs of its derivations, and the
       against 143, 460 leaf nets against 470, a               run record gives the final ones.
@@ -321,9 +323,11 @@ G15   The locked bench runs s_axi_aclk at twice     minor     The design file st
       fails it.                                               record (135 MHz grade, section 9).
 G16   In shift mode release 1.2's chain of about    serious   Balanced buffer trees on the bypassed reset   Sign-off slack in shift mode,
       25 repair buffers took about 7.50 ns of the             nets, built after global placement            the reset tree report
-      reset bound (+1.012 ns at 8.51 ns), so at               (flow/reset_tree.tcl; 135 MHz grade,
-      7.40 ns it would miss the bound by about                section 6).
-      0.1 ns.
+      reset bound (+1.012 ns at 8.51 ns), so                  (flow/reset_tree.tcl; 135 MHz grade,
+      taken unchanged to 7.40 ns it would miss                section 6), whose delay follows from the
+      the bound by about 0.1 ns, and repair's                 register placement alone.
+      chain on a new placement has no designed
+      length.
 G17   A new placement lets the pin placer pick new  serious   Every pin is placed from a table taken once   Sign-off frozen (ports, pins,
       slots, so the grade's pins would leave                  from release 1.2's final DEF                  pin_order, outline)
       release 1.2's places and the chip could not             (flow/lfva135_pins.tsv by

@@ -152,7 +152,7 @@ The ECO is a scripted stage that make runs after release 1.1 is built.
    cell is removed or left dead.
 3. The new cells are added in free sites near the cells that they connect
    to, with every start cell locked. Only filler cells make room. Every new
-   instance is named with the prefix eco1_.
+   instance is named with the prefix ``eco1_``.
 4. The new flops are scan flops, spliced into the nearest chain of their own
    clock domain (the register chain for s_axi_aclk flops, a core chain of the
    same lane for clk flops), so no chain mixes domains. Chain lengths are
@@ -187,7 +187,7 @@ The ECO is a scripted stage that make runs after release 1.1 is built.
 
 The frozen check keeps ports, pins, pin order, outline, placement and clock
 tree of release 1.1's final database as rebuilt. Its exceptions are the
-prefix eco1_ and the filler cells that were removed, with the reason.
+prefix ``eco1_`` and the filler cells that were removed, with the reason.
 The project's clock report gives the largest change of a start flop's clock
 arrival at slow against release 1.1 (at most 10 ps). The targets are those of
 the specification plus the ones below.

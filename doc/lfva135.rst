@@ -97,8 +97,8 @@ Synthesis     synthesis script and        unchanged, with the grade's SDC   synt
 Floorplan     outline, macro places       unchanged                         outline and macros of release 1.2
 Placement     pins placed by regions      LFVA_PIN_TABLE =                  pins frozen to release 1.2's layout
                                           flow/lfva135_pins.tsv             (section 8)
-Placement     nothing after global        POST_GLOBAL_PLACE_TCL =           reset trees (section 6) and spare
-              placement                   flow/global_place_post.tcl,       cells (section 7) ahead of repair
+Placement     no POST_GLOBAL_PLACE_TCL    POST_GLOBAL_PLACE_TCL =           reset trees (section 6) and spare
+                                          flow/global_place_post.tcl,       cells (section 7) ahead of repair
                                           LFVA_RESET_TREE = 1,
                                           LFVA_SPARE_PREFIX = ``spare_``,
                                           LFVA_SPARE_PITCH = 220,
@@ -190,7 +190,8 @@ The grade's tree is built with release 1.1's settings (the specification,
 sections 11.2 and 11.5), except for a slew aim of 0.19 ns at slow in place
 of 0.18 ns. The tree builder spends drive on the timing of the clock it
 serves, and at the faster clock and 0.18 ns it built far more and larger
-buffers than release 1.1's derivation gives (the grade's trial record), over
+buffers than release 1.1's derivation gives (the grade's trial record,
+section 5), over
 the cell count and the power below. At 0.19 ns, about 0.13 ns at typical
 against sign-off's limit of 0.15 ns, it builds a tree of release 1.1's kind.
 Every net of the tree, like every other net, drives at most 8 loads, the
@@ -248,7 +249,8 @@ leaf moves only that leaf's sinks, most on leaves driven by sg13g2_buf_1.
 
 The tree builder puts a rule of its own, CTS_NDR_0, on a few nets near the
 roots (the top 7 nets in release 1.2). In the grade the trunk rule replaces
-it on every trunk net, and no net keeps CTS_NDR_0.
+it on every trunk net, and no net keeps CTS_NDR_0 (the grade's run record,
+section 4).
 
 5 SRAM clock lead at 7.40 ns
 ============================
@@ -299,9 +301,13 @@ In shift mode scan_mode bypasses both reset synchronizers, so rst_n and
 s_axi_aresetn reach every reset pin from their ports, and that delay is
 bounded by one core period. Release 1.2 used about 7.50 ns of the 8.51 ns
 bound (+1.012 ns at slow) through a chain of about 25 buffers that repair
-had built, and the same chain would miss 7.40 ns by about 0.1 ns. The grade
-therefore builds a balanced buffer tree on each bypassed reset net
-(flow/reset_tree.tcl), right after global placement.
+had built, and the same chain, taken unchanged to 7.40 ns, would miss the
+bound by about 0.1 ns. On the grade's own placement repair's chain kept
++1.52 ns (the grade's trial record, section 4), but its length depends on
+how repair happens to build it, and the bound is the tightest one that the
+core period sets in shift. The grade therefore builds a balanced buffer
+tree on each bypassed reset net (flow/reset_tree.tcl), right after global
+placement, whose delay follows from the register placement alone.
 
 Each reset synchronizer ends in a multiplexer that passes the synchronized
 reset in normal operation and the port in scan_mode. Its output, the logic
@@ -342,9 +348,11 @@ while repair may still buffer their nets.
 The port resets are synchronous and reach data pins through the gate beside
 the multiplexer, and their nets have no tree. In shift mode their paths from
 rst_n fall under the same bound and are timed by sign-off; they keep less
-slack than the paths to the reset pins (the run record gives both).
+slack than the paths to the reset pins (the grade's run record, section 2,
+gives both).
 
-The budget from rst_n to a reset pin at slow is derived below.
+The budget from rst_n to a reset pin at slow is derived below, with the
+mean clk arrival taken at its limit of 1.852 ns (section 4).
 
 ==============================================  =========
 Item                                            Delay
@@ -406,8 +414,9 @@ The flops are scan flops with a reset like the logic's, so a new register
 bit can join a chain and the reset tree in the same change. Two flops a
 group give a two-bit field or a two-stage synchronizer, and their Q and Q_N
 save an inverter where a bit is needed in both polarities. Cells are named
-``spare_<region>_g<NN>_c<NN>`` in the order of the table, where the region
-is ctl, lane0, lane1 or lane2.
+``spare_<region>_g<NN>_c<NN>`` in the order of the table, and the ties
+``_tlo0`` to ``_tlo3`` and ``_thi0``, where the region is ctl, lane0, lane1
+or lane2.
 
 7.2 Placement and reach
 -----------------------
@@ -444,9 +453,10 @@ net near the logic that it changes, runs to the nearest group and back, and
 adds at most 2 x 220 = 440 um of route. At the flow's wire figures (0.173
 fF and 2.07 ohm a um) that is 76 fF and 0.91 kohm. An x1 cell at slow takes
 about 4.5 ns/pF, so the detour costs about 0.35 ns, and the wire itself
-about 0.03 ns. That is under 5% of the 7.40 ns period and inside the 0.3 pF
-load limit of an x1 output, but more than the slack of the lanes' weight and
-blend stages, which are the grade's closest paths. A change there takes the
+about 0.03 ns. That is about 5% of the 7.40 ns period and inside the 0.3 pF
+load limit of an x1 output, but as much as the worst slack of the lanes'
+weight stages and within 0.1 ns of the blend stages' (the grade's run
+record, section 2), which are the grade's closest paths. A change there takes the
 nearest group, drives the long leg with the group's buffer, and is timed
 before routing. A spare flop or clock gate taken into use is clocked from a
 nearby leaf net of its clock with fewer than 8 sinks. Some groups lie about
@@ -477,7 +487,9 @@ chains, and the floorplan check fails if a spare flop is on a chain.
 The grade places its 280 signal pins from flow/lfva135_pins.tsv, a table of
 each pin's direction, layer, shape, placement point, orientation and status
 that flow/pin_record.py took once from the PINS section of release 1.2's
-final DEF (run signoff-1.2). The supply pins are left to the power grid.
+final DEF (run signoff-1.2). The supply pins are left to the power grid,
+which is release 1.2's; the hand-off read-back compares the abstract's pins
+with the layout (the integration notes, section 7.1).
 flow/pins.tcl places every pin from the table before the flow's pin placer,
 which then finds none to place, and it stops on a port that the table
 lacks, on an entry that names no port, on a direction that differs from the
@@ -531,8 +543,9 @@ Shift-mode reset                 within 7.40 ns from rst_n and s_axi_aresetn, th
                                  trees
 SRAM clock lead                  0.7 to 0.9 ns at slow on each macro's mean, hold positive on
                                  all 456 macro input pins at both corners
-Power, workload, typical         at most 37.0 mW, at most 3.9 mW in the clock tree (release
-                                 1.2's 31.46 and 3.30 mW scale to 36.2 and 3.8 mW)
+Power, workload, typical         at most 37.0 mW, the grade's limit, and at most 3.9 mW in the
+                                 clock tree (release 1.2's 31.46 and 3.30 mW scale to 36.2 and
+                                 3.8 mW)
 Clock tree                       at most 600 cells
 Scan                             full scan, chains of one clock each, spare flops outside them
 Die and pins                     2,483,473 um2, outline and pins of release 1.2

@@ -41,8 +41,8 @@ for the other clk flops. The gates sat next to their level-4 nodes, 360 to
 the buffer after it. Trial B puts each gate on a level-5 node near the
 output registers and lets it drive at most 8 flops directly, as review
 finding E1 proposed, and the 27 flops then arrive with the lane's other
-flops. eqcheck could not pair the cloned gates with the single gate of the
-RTL, so trial C splits the output copy over two gates in the RTL (FILL_EN
+flops. The equivalence checker could not pair the cloned gates with the
+single gate of the RTL, so trial C splits the output copy over two gates in the RTL (FILL_EN
 and bits 7:4, bits 3:0), which the netlist then matches one to one.
 
 3 Clock arrival of the start flops
@@ -63,9 +63,9 @@ Two trials went after the wires.
 Trial  Change                                               Result
 =====  ===================================================  ===============================
 D      A touched net that only gained pins keeps its wire   38.3 ps; 122 of the 178 touched
-       (taken off while the global router updates it, put  start nets keep their wires, the
-       back after), and the detailed router only adds the   router leaves 0 violations
-       new branches
+       (taken off while the global router updates it,       start nets keep their wires, the
+       put back after), and the detailed router only        router leaves 0 violations
+       adds the new branches
 E      The ECO's new and rerouted nets on Metal2 and        the router left 118 violations
        Metal3 only, away from the trunks on Metal4 and      (shorts), so the layout could
        Metal5                                               not be extracted
@@ -89,9 +89,9 @@ release 1.1's synthesized netlist with the patch joined to it
 (``eco/eco1_netlist.tcl``), and the rtl check compares the final netlist
 with the patched RTL directly.
 
-eqcheck first left the new gates unpaired, since it pairs registers and
-gates by name and the ECO's carry the prefix eco1_. The netlist copy for
-eqcheck now drops the prefix. With release 1.1's synthesis stages alone as
+The equivalence checker first left the new gates unpaired, since it pairs
+registers and gates by name and the ECO's carry the prefix ``eco1_``. The
+netlist copy for the check now drops the prefix. With release 1.1's synthesis stages alone as
 hints the search was still open after 32 minutes and was stopped; with the
 stages of the patched copy's synthesis added, the netlist was proved
 EQUIVALENT in about a minute and a half.

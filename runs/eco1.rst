@@ -84,7 +84,8 @@ eco1-checks failed on the arrival check alone (``arrival_check: change of
 passed: floorplan, clocks, SRAM lead, capture distance, TopMetal2, lane
 slack, clone record, latency with fill off and with fill on (9 cycles on
 both), scan shift, four-state and the arrival check's self-test. So the
-target ended with exit status 2. eqcheck proved the ECO's final netlist
+target ended with exit status 2. The equivalence checker proved the ECO's
+final netlist
 EQUIVALENT to the patched RTL (``tools/logs/equivalence-eco1.txt``), and
 the hand-off views of the ECO were written and read back.
 
@@ -239,8 +240,8 @@ Largest start flop arrival change, slow     -                    42.0 ps (over 1
   ``signoff/pending``, and its check is the one project step that failed.
 - Sign-off's equiv compares the final netlist with release 1.1's synthesized
   netlist plus the patch logic, not with a new synthesis of the patched RTL
-  (``eco1-trials.rst``, section 4); the rtl check and eqcheck compare with
-  the patched RTL.
+  (``eco1-trials.rst``, section 4); the rtl check and the equivalence
+  checker compare with the patched RTL.
 - Power was measured on the workload with fill off only, as the target asks.
 - Everything that release 1.1's record lists as not checked still holds:
   density rules, the SRAMs' insides, one RC set, IR fed over every
