@@ -16,10 +16,13 @@ ports are given in the specification and the interface description, and only
 what the chip needs to place, supply, time and test the block is given here.
 
 This is the datasheet of release 1.2, which is release 1.1 with ECO 1, a
-solid fill mode. The ECO kept release 1.1's placement, pins, outline and
-clock tree, so the abstract, the supply, the pins, the resets and the modes
-are unchanged. Section 8 gives the change that software sees and every
-figure of this datasheet that moved, with the run that measured it.
+solid fill mode, and of release 2.0, the 135 MHz grade. The ECO kept
+release 1.1's placement, pins, outline and clock tree, so the abstract, the
+supply, the pins, the resets and the modes are unchanged. Section 8 gives
+the change that software sees and every figure of this datasheet that
+moved, with the run that measured it. The grade has release 1.2's function,
+pins and outline at a core clock of 7.40 ns and takes the same place in the
+chip; section 9 gives what differs and its figures.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
 is the run signoff-1.1: ``make signoff`` from a fresh clone with an empty
@@ -640,3 +643,303 @@ from the port. The port budgets count from the registers' mean clock
 arrival, which moved 17 ps later at slow, and are still met at every corner.
 The hand-off views of release 1.2 are written from the ECO's layout and were
 read back in run signoff-1.2 in the same way as section 7.1 describes.
+
+9 The 135 MHz grade
+===================
+
+Release 2.0, the 135 MHz grade, is a second part of the block with release
+1.2's function, pins and outline and a core clock of 7.40 ns (135.1 MHz) at
+the slow corner, for panels that need more than 117.5 Mpixel/s. It is built
+afresh from release 1.2's RTL, from synthesis to GDS, so the chip can take
+either part in the same place (the 135 MHz grade, sections 1 and 2). Every
+figure of this section comes from run signoff-2.0, ``make signoff`` from a fresh
+clone with an empty build folder, which built release 1.1, ECO 1 and the
+grade and signed off each in turn, the grade with
+``signoff/lfva_135.toml``, and ran on the grade's final layout the
+project's own checks and the reports of ``make g135-reports``.
+
+9.1 What differs from the 117.5 MHz block
+-----------------------------------------
+
+The grade implements release 1.2's RTL, the patched copy that ECO 1 made,
+so its function, the registers of section 8.1, the ports and the modes of
+section 4.2 are those of release 1.2. All 280 signal pins have the layer,
+shape and position given in section 1.2, and the outline is release 1.2's,
+as sign-off's frozen check found. The grade's DEF writes the pins FIXED,
+where release 1.2's has them PLACED. The macros' places and orientations
+are held by the floorplan check, and the supply straps of section 1.3 and
+the grid below them come from the same floorplan and grid scripts, which
+the hand-off read-back compares with the abstract (section 7.1), so the
+abstract and the connection to the chip grid are as sections 1 and 2.1
+describe.
+
+What differs is listed below.
+
+==================================  ========================  ==========================================
+Item                                Release 1.2               135 MHz grade
+==================================  ========================  ==========================================
+clk period, func, slow              8.51 ns (117.5 MHz)       7.40 ns (135.1 MHz)
+Budget of the other functional      4.25 ns                   3.70 ns, half the core period
+ports (scan ports)
+Bound of the crossings and the      8.51 ns                   7.40 ns, one core period
+asynchronous inputs
+Reset nets bypassed in scan_mode    buffer chains built by    balanced buffer trees, 207 buffers in 4
+                                    repair                    levels on rst_n and 20 in 3 levels on
+                                                              s_axi_aresetn
+Clock trunk                         default rule, CTS_NDR_0   double spacing on all 113 trunk nets
+                                    on the top 7 nets         (rule clock_trunk)
+Spare cells                         none                      50 groups (section 9.4)
+Placed cells                        33,476                    34,927, of which 900 are spare cells and
+                                                              their ties
+==================================  ========================  ==========================================
+
+The reset trees keep the shift-mode path from rst_n and s_axi_aresetn to
+every reset pin within one core period, since scan_mode bypasses both
+reset synchronizers (the 135 MHz grade, section 6). Their buffers are named
+with the prefix ``reset_tree_``, and every spare instance and net with the
+prefix ``spare_``. The trunk rule keeps the tracks beside every trunk wire
+free, so that a later change in metal alone cannot lay a wire at minimum
+spacing beside a net that clocks every flop below it (the 135 MHz grade,
+section 4.1).
+
+``make handoff`` writes the grade's views from its final layout into
+``build/lfva135/lfva/handoff``, beside release 1.2's, with the file names of
+section 7.1: ``lfva.gds``, ``lfva.lef``, ``lfva.v``, ``lfva.sdc``,
+``lfva_views.sdc``, ``lfva_slow.lib``, ``lfva_fast.lib``,
+``lfva_slow.spef`` and ``lfva_fast.spef``. ``make g135-handoff-readback``
+reads them back against the grade's final layout by the method of section
+7.1.
+
+9.2 Clocks and timing
+---------------------
+
+The grade's clocks in each mode are given below (the grade's constraints of
+the func and shift modes). Uncertainty, derates and corners are those of
+section 3.1.
+
+============  =====================  ======  ========
+Clock         func                   shift   Domain
+============  =====================  ======  ========
+clk           7.40 ns (135.1 MHz)    40 ns   core
+s_axi_aclk    17.02 ns (58.75 MHz)   40 ns   register
+============  =====================  ======  ========
+
+The mean flop arrival and the skew of each clock are given below in ns,
+with the 5% late derate of the constraints (the project's clock report on
+the grade's layout and sign-off's parasitics).
+
+============  ======  ==================  ======
+Clock         Corner  Mean flop arrival   Skew
+============  ======  ==================  ======
+clk           slow    1.825               0.196
+clk           fast    0.745               0.092
+s_axi_aclk    slow    0.700               0.022
+s_axi_aclk    fast    0.303               0.018
+============  ======  ==================  ======
+
+Without the derate the mean clk arrival at slow is 1.738 ns, which is
+sign-off's figure. The clk skew at slow is 0.012 ns above the grade's
+target of 0.184 ns, and setup and hold are met with it. The macros' clock
+pins lead the flops by 0.805 to 0.857 ns at slow, taken as the mean of
+each macro, within the range of 0.7 to 0.9 ns.
+
+The port budgets count from the mean arrival of their clock at the
+block's registers, as section 3.3 describes. The north, south and west
+edges keep release 1.2's budgets, and the other functional ports take half
+the core period, 3.70 ns. A tile input must therefore arrive at slow no
+later than about 1.74 + 3.8 = 5.5 ns after the clk edge at the pin. What
+the chip must meet at each input in the func mode is listed below, in ns
+from the clock edge at the reference register.
+
+==============================================  ===========  ======  =========  ========  =======
+Inputs                                          Clock        Period  Latest     Earliest  Inside
+                                                                     arrival    change    budget
+==============================================  ===========  ======  =========  ========  =======
+tile_data[127:0], tile_valid, tile_sof,         clk          7.40    3.8        0         3.35
+tile_eol
+tcon_frame, tcon_line, tcon_pixel               clk          7.40    3.4        0         3.75
+s_axi_* inputs                                  s_axi_aclk   17.02   8.5        0         8.27
+scan_in[7:1]                                    clk          7.40    3.70       0         3.45
+scan_in[0]                                      s_axi_aclk   17.02   3.70       0         13.07
+scan_en                                         clk,         7.40,   3.70       0         3.45,
+                                                s_axi_aclk   17.02                        13.07
+==============================================  ===========  ======  =========  ========  =======
+
+What the block delivers at each output in the func mode is listed below.
+
+==============================================  ===========  ======  =========  ========  =======
+Outputs                                         Clock        Period  Valid by   Held to   Left to
+                                                                                          the chip
+==============================================  ===========  ======  =========  ========  =======
+tile_ready                                      clk          7.40    3.35       0         3.8
+tcon_rgb[23:0], tcon_valid                      clk          7.40    3.75       0         3.4
+s_axi_* outputs                                 s_axi_aclk   17.02   8.27       0         8.5
+scan_out[7:1]                                   clk          7.40    3.45       0         3.70
+scan_out[0]                                     s_axi_aclk   17.02   13.07      0         3.70
+==============================================  ===========  ======  =========  ========  =======
+
+The shift mode keeps 20 ns outside on 40 ns clocks at every port. rst_n,
+s_axi_aresetn and scan_mode have no budget, and their paths from the pin
+to the first register are bounded to 7.40 ns, one core period, in every
+mode. Every path from one clock to the other has the same bound. Both
+bounds ignore the clock latency and have no hold check, as section 3.4
+describes.
+
+Sign-off's slack on the grade is given below.
+
+=============================================  ======  ======  =========
+Path                                           Mode    Corner  Slack
+=============================================  ======  ======  =========
+Setup, worst path                              func    slow    +0.384 ns
+Setup, worst path (rst_n bound)                shift   slow    +1.297 ns
+Hold, worst path                               func    fast    +0.124 ns
+Hold, worst path                               shift   fast    +0.137 ns
+rst_n bound, to the reset pins                 shift   slow    +2.12 ns
+rst_n bound, to the port resets' data pins     shift   slow    +1.30 ns
+s_axi_aresetn bound                            shift   slow    +4.49 ns
+=============================================  ======  ======  =========
+
+The worst path of the shift mode runs from rst_n to the data pin of a port
+reset. The port resets are synchronous and are reached through the gate
+beside the reset multiplexer, not through the tree, so they keep less of the
+bound than the reset pins do.
+
+9.3 Power
+---------
+
+Sign-off's power item gives no figure for the grade. The testbench runs
+s_axi_aclk at 14.807 ns, faster than the 17.02 ns signed off, and the item
+accepts no clock faster than its signed-off frequency (the 135 MHz grade,
+section 9). The power below is therefore the project's workload estimate
+(``make g135-check-power``) at the typical corner, on the final netlist
+with the activity of the workload run.
+
+==========================  ======================  ======================
+Figure                      Release 1.2             135 MHz grade
+==========================  ======================  ======================
+Core clock                  117.5 MHz               135.1 MHz
+Power, workload, typical    31.46 mW (sign-off)     36.39 mW (estimate)
+Clock network               3.30 mW                 3.84 mW
+==========================  ======================  ======================
+
+The grade draws about 30 mA from the 1.2 V supply. The estimate counts the
+register domain at the testbench's 67.5 MHz, so it overstates the power at
+58.75 MHz slightly, by about 0.2 mW. For scale, release 1.2's 31.46 mW at
+117.5 MHz becomes 36.2 mW at 135.1 MHz with the same energy a cycle.
+
+Sign-off's IR item needs that power, so it gives no figure either. The
+project's static estimate on the grade's layout (``make g135-reports``,
+with the power of the workload estimate) gives at most 1.46 mV with chip
+straps at both ends of the block and 3.54 mV with a single chip strap at
+the worst height, within the block's 12 mV share.
+
+9.4 Spare cells
+---------------
+
+The grade carries 50 groups of spare cells for later changes in metal
+alone. Each group holds the cells below.
+
+=================  =====  ============================================
+Cell               Count  Kind
+=================  =====  ============================================
+sg13g2_inv_1       2      inverter
+sg13g2_nand2_1     2      two-input NAND
+sg13g2_nor2_1      2      two-input NOR
+sg13g2_xor2_1      1      two-input XOR
+sg13g2_mux2_1      1      two-input multiplexer
+sg13g2_a21oi_1     1      AND-OR-invert
+sg13g2_buf_2       1      buffer, for the long leg of a change
+sg13g2_sdfrbp_1    2      scan flop with reset
+sg13g2_slgcp_1     1      clock gate
+sg13g2_tielo       4      tie low
+sg13g2_tiehi       1      tie high, for the two RESET_B inputs
+=================  =====  ============================================
+
+Every input is tied, RESET_B high and every other input low, the clock
+pins of the flops and the clock gate included, and every output is left
+open. No spare cell is therefore a sink of the clock tree, and the 100
+spare flops are on no scan chain. The control strip holds 8 groups, and
+each lane column 14, of which 10 lie in the band between its macros and 4
+beside them. The 50 groups contain 650 spare cells and 250 ties with
+14,787 um2 in all, and the spare cells are 2.0% of the logic cells.
+
+The groups are named ``spare_<region>_gNN`` (region ctl, lane0, lane1 or
+lane2), numbered from south to north and from west to east within a row.
+The centres at which they are placed are listed below, before the detailed
+placer legalizes their cells.
+
+=============  ==================  ==========  ========  ====================================================
+Region         Row                 Groups      y (um)    x (um)
+=============  ==================  ==========  ========  ====================================================
+Control strip  1                   g00, g01    108.20    110.08, 310.08
+Control strip  2                   g02, g03    301.93    110.08, 310.08
+Control strip  3                   g04, g05    495.65    110.08, 310.08
+Control strip  4                   g06, g07    689.38    110.08, 310.08
+Lane 0         beside u_sram_hi    g00, g01    112.01    433.43, 1,284.60
+Lane 0         band, south         g02 to g06  305.74    499.87, 679.44, 859.01, 1,038.59, 1,218.16
+Lane 0         band, north         g07 to g11  491.84    499.87, 679.44, 859.01, 1,038.59, 1,218.16
+Lane 0         beside u_sram_lo    g12, g13    685.57    433.43, 1,284.60
+Lane 1         beside u_sram_hi    g00, g01    112.01    1,331.29, 2,182.47
+Lane 1         band, south         g02 to g06  305.74    1,397.73, 1,577.31, 1,756.88, 1,936.45, 2,116.03
+Lane 1         band, north         g07 to g11  491.84    1,397.73, 1,577.31, 1,756.88, 1,936.45, 2,116.03
+Lane 1         beside u_sram_lo    g12, g13    685.57    1,331.29, 2,182.47
+Lane 2         beside u_sram_hi    g00, g01    112.01    2,229.16, 3,080.33
+Lane 2         band, south         g02 to g06  305.74    2,295.60, 2,475.17, 2,654.75, 2,834.32, 3,013.89
+Lane 2         band, north         g07 to g11  491.84    2,295.60, 2,475.17, 2,654.75, 2,834.32, 3,013.89
+Lane 2         beside u_sram_lo    g12, g13    685.57    2,229.16, 3,080.33
+=============  ==================  ==========  ========  ====================================================
+
+No standard-cell site lies farther than 220 um from the centre of a group,
+measured along the routing grid. In the final layout the largest distance
+is 196.8 um.
+
+A change in metal alone taps the net near the logic that it changes,
+routes to the nearest group and back, and drives the long leg with the
+group's buffer. Up to 440 um of added route costs an x1 output about
+0.35 ns at slow, about as much as the worst slack of the lanes' weight
+stages (+0.384 ns), so such a change is timed before routing (the 135 MHz grade,
+section 7.2). A spare flop or clock gate taken into use is clocked from a
+nearby leaf net of its clock with fewer than 8 sinks. Some groups lie about
+150 um from such a leaf, and the added wire moves the leaf's other sinks,
+so that leaf is balanced in the same change. The change is routed with
+blockages on the layers directly above and below the clock trunk's wires,
+and it is judged by the project's arrival check against the grade's clock
+report.
+
+9.5 Figures against release 1.2
+-------------------------------
+
+The grade's figures are compared below with those of release 1.2, from run
+signoff-1.2 and run signoff-2.0.
+
+==============================================  ==========================  ============================
+Figure                                          Release 1.2 (signoff-1.2)   135 MHz grade (signoff-2.0)
+==============================================  ==========================  ============================
+Clock period, func, slow                        8.51 ns                     7.40 ns
+Setup slack, func, slow                         +0.771 ns                   +0.384 ns
+Setup slack, shift (rst_n bound), slow          +1.012 ns                   +1.297 ns
+Hold slack, func / shift, fast                  +0.121 / +0.121 ns          +0.124 / +0.137 ns
+Power, workload, typical                        31.464 mW (sign-off)        36.39 mW (estimate)
+Clock tree's share of it                        3.303 mW                    3.84 mW
+Clock-tree cells                                573                         567
+clk mean insertion delay, slow, derated         1.852 ns                    1.825 ns
+clk skew, slow / fast                           0.142 / 0.076 ns            0.196 / 0.092 ns
+Placed cells                                    33,476                      34,927, and 34,027 without
+                                                                            the 900 spare cells and ties
+Synthesized cells                               27,581 (release 1.1's       27,526
+                                                synthesis with the patch
+                                                logic)
+Registers                                       2,861                       2,861, and 100 spare flops
+Utilization                                     56.92%                      57.9% with spare cells,
+                                                                            57.3% without
+Wire                                            2,283,665 um                2,278,398 um
+Crossings found by sign-off                     615                         615
+Trunk coupling to signal nets, slow             60.65 fF                    1.21 fF
+(``make trunk-coupling``)
+==============================================  ==========================  ============================
+
+The shift-mode slack rose although the bound fell by 1.11 ns, because the
+reset trees replace the chains of buffers that repair had built. The trunk
+coupling counts only the coupling capacitors that sign-off's extraction
+keeps, since it grounds every one under 0.1 fF (the 135 MHz grade, section
+4.1).

@@ -32,6 +32,8 @@ first-tree     final   +0.813     0.000     +0.142     0         0        2,397,
 signoff-1.1    final   +0.826     0.000     +0.129     0         0        2,397,231
 eco1-trials    eco1    +0.817     0.000     +0.129     0         0        2,397,231
 signoff-1.2    eco1    +0.817     0.000     +0.129     0         0        2,397,231
+g135-trials    final   +0.390     0.000     +0.133     0         0        2,397,231
+signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -65,6 +67,14 @@ commit 0219b87, which rebuilt release 1.1, signed it off, built the ECO
 on it and signed that off too (``eco1.rst``). Its WNS and hold are the
 ECO stage's own figures on extracted wires.
 
+Release 2.0 is the 135 MHz grade, release 1.2's RTL built afresh at a core
+period of 7.40 ns in its own build folder. g135-trials holds the grade's
+trials of the flow's settings, the row giving the last one, whose layout
+the grade keeps (``lfva135-trials.rst``). signoff-2.0 is ``make signoff``
+from a fresh clone on commit 75a6788, which built release 1.1, ECO 1 and
+the grade and signed off each in turn, release 1.1 and ECO 1 as in
+signoff-1.2 (``lfva135.rst``). Its row gives the grade's figures.
+
 2 Cells
 =======
 
@@ -80,7 +90,8 @@ final       27,263       32,027  32,968  33,256  33,499
 closure     27,263       32,027  32,968  33,256  33,499
 first-tree  27,263       32,027  32,586  33,204  33,425
 1.1         27,263       32,027  32,570  32,922  33,045
-1.2         27,581       -       -       -       33,482
+1.2         27,587       -       -       -       33,482
+2.0         27,532       33,480  34,214  34,712  34,933
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
@@ -102,3 +113,8 @@ adds 437: 87 flops, 6 clock gates, 12 leaf buffers and 332 cells of logic,
 buffers and ties (``eco1.rst``). Its synthesized count is release 1.1's
 with the 324 cells of the patch logic.
 
+The grade (row 2.0, run signoff-2.0) holds 900 spare cells and ties from
+placement on, which the counts include, and 227 reset tree buffers, placed
+with the spare cells after global placement. The tree stage adds 734 cells
+net (the clock tree of 555 buffers with the macros' branch, and repair),
+routing 498 and the ECO stage with its antenna repair 221.
