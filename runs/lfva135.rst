@@ -15,8 +15,9 @@ an empty build folder, eight threads and no other input. It built release
 patched copy's RTL in ``build/lfva135``, and then signed off each in turn
 (``signoff/lfva.toml``, ``signoff/lfva_eco1.toml`` and
 ``signoff/lfva_135.toml``), each followed by its own checks, final
-equivalence, reports and summary. The grade's steps were still running
-when this record was first written; the lines below end with ECO 1's.
+equivalence, reports and summary. It took 210 minutes, and ended with exit
+status 2 on one step, eco1-checks, whose arrival check measures release
+1.2's listed miss.
 
 Release 1.1's and ECO 1's final DEFs came out identical byte for byte to
 those of run signoff-1.2 (md5 sums of the final DEFs), and their sign-off
@@ -88,6 +89,10 @@ The project's steps after each sign-off run ended as below.
    === eco1-equivalence-final passed
    === eco1-reports passed
    === eco1-summary passed
+   === g135-checks passed
+   === g135-equivalence-final passed
+   === g135-reports passed
+   === g135-summary passed
 
 2 Timing
 ========
