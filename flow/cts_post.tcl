@@ -6,39 +6,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::fanout_limit 8
 
-proc find_master {name} {
-    foreach lib [[ord::get_db] getLibs] {
-        set master [$lib findMaster $name]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    utl::error FLW 950 "Cell $name is not in the libraries."
-}
-
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] db_procs.tcl]
 
 # Late arrival of the rising edge, which the slow corner sets
 proc arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     return [get_property $pin arrival_max_rise]
-}
-
-proc load_count {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
 }
 
 estimate_parasitics -placement
@@ -178,32 +151,10 @@ global_connect
 # dont_touch from here on.
 # Repair would otherwise resize them, which moved the registers' mean
 # arrival by 0.17 ns after the leads had been set.
-foreach clock [all_clocks] {
-    foreach source [get_full_name [get_property $clock sources]] {
-        set frontier [list [[$block findBTerm $source] getNet]]
-        while {[llength $frontier]} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    set output [output_of $inst]
-                    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || $output eq "NULL"} {
-                        continue
-                    }
-                    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-                    if {$cell eq "" || [$output getNet] eq "NULL"} {
-                        continue
-                    }
-                    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                        $inst setDoNotTouch 1
-                        lappend next [$output getNet]
-                    } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]
-                              && [string match $::env(LFVA_CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-            set frontier $next
+foreach net [clock_tree_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [clock_tree_cell $iterm] in {buffer inverter}} {
+            [$iterm getInst] setDoNotTouch 1
         }
     }
 }

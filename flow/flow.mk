@@ -82,7 +82,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(wildcard $(PROJECT)/constraints/*.sdc) \
                    $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(TOOLS_DIR)/tools.mk \
                    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_replace.tcl \
-                   $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl \
+                   $(FLOW_DIR)/db_procs.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pdn.tcl \
                    $(LFVA_CONFIG)
 
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
@@ -104,7 +104,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 # ----------------------------------------------------------------------
 
 PLACE_INPUTS = $(LFVA_BUILD)/floorplan/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
-               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture_regions.tcl \
+               $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/db_procs.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/capture_regions.tcl \
                $(FLOW_DIR)/pins.tcl $(LFVA_PIN_TABLE) $(FLOW_DIR)/global_place_post.tcl \
                $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/picture.tcl \
                $(wildcard $(PROJECT)/constraints/*.sdc) \
@@ -143,7 +143,7 @@ STAGE_REPORT = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(LAYOUT) $(FLOW_DIR
 
 CTS_INPUTS = $(LFVA_BUILD)/place/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk \
              $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/clock_trunk.tcl \
-             $(FLOW_DIR)/port_buffers.tcl \
+             $(FLOW_DIR)/db_procs.tcl $(FLOW_DIR)/port_buffers.tcl \
              $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc) \
              $(LFVA_CONFIG)
 

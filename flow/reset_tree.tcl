@@ -7,6 +7,8 @@
 # period. Repair builds these nets as long chains of fanout buffers, so
 # each one gets a balanced tree designed from the placed registers here.
 
+source [file join [file dirname [info script]] db_procs.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -15,25 +17,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::reset_fanout 7
 set ::reset_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::reset_test_port scan_mode
-
-proc reset_master {name} {
-    foreach lib [[ord::get_db] getLibs] {
-        set master [$lib findMaster $name]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    utl::error FLW 962 "Cell $name is not in the libraries."
-}
-
-proc reset_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
 
 proc reset_inputs {inst} {
     set inputs {}
@@ -52,19 +35,15 @@ proc is_buffer {inst} {
 
 # The net ahead of a run of buffers
 proc unbuffered {net} {
-    set driver [reset_driver $net]
+    set driver [output_of $net]
     while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
         set net [[lindex [reset_inputs [$driver getInst]] 0] getNet]
         if {$net eq "NULL"} {
             return NULL
         }
-        set driver [reset_driver $net]
+        set driver [output_of $net]
     }
     return $net
-}
-
-proc load_count {net} {
-    return [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
 }
 
 proc manhattan {a b} {
@@ -116,7 +95,7 @@ proc centre {nodes} {
 }
 
 proc add_buffer {name x y} {
-    set master [reset_master [lindex $::reset_cells 0]]
+    set master [find_master [lindex $::reset_cells 0]]
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     [$inst findITerm X] connect [odb::dbNet_create [ord::get_db_block] ${name}_out]
     lassign [free_spot $x $y] x y
@@ -223,7 +202,7 @@ if {[info exists ::env(LFVA_RESET_NETS)] && [llength $::env(LFVA_RESET_NETS)]} {
         if {$net eq "NULL"} {
             continue
         }
-        set driver [reset_driver $net]
+        set driver [output_of $net]
         if {$driver ne "NULL" && [llength [reset_inputs [$driver getInst]]]} {
             lappend reset_nets $net
         }
@@ -255,7 +234,7 @@ set ::reset_stage_dbu [expr {round($stage_length * $dbu)}]
 set report_lines {}
 set summary {}
 foreach net $reset_nets {
-    set driver [reset_driver $net]
+    set driver [output_of $net]
     if {$driver eq "NULL"} {
         utl::error FLW 964 "Reset net [$net getName] has no driving gate."
     }
@@ -424,7 +403,7 @@ foreach net $reset_nets {
                 }
                 foreach inst $slow {
                     set size [lsearch $::reset_cells [[$inst getMaster] getName]]
-                    $inst swapMaster [reset_master [lindex $::reset_cells [incr size]]]
+                    $inst swapMaster [find_master [lindex $::reset_cells [incr size]]]
                 }
                 estimate_parasitics -placement
             }

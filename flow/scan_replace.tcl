@@ -7,17 +7,9 @@
 # rebuilt under its own name with the twin's master. SCE joins scan_en
 # and SCD stays open until the chains are stitched after placement.
 
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] db_procs.tcl]
 
-proc find_master {name} {
-    foreach lib [[ord::get_db] getLibs] {
-        set master [$lib findMaster $name]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    utl::error FLW 921 "Cell $name is not in the libraries."
-}
+set block [ord::get_db_block]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {

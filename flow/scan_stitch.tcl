@@ -14,15 +14,7 @@ set block [ord::get_db_block]
 set chains_of_clock {s_axi_aclk {0} clk {1 2 3 4 5 6 7}}
 set fanout_limit 8
 
-proc find_master {name} {
-    foreach lib [[ord::get_db] getLibs] {
-        set master [$lib findMaster $name]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    utl::error FLW 931 "Cell $name is not in the libraries."
-}
+source [file join [file dirname [info script]] db_procs.tcl]
 
 proc center {inst} {
     set box [$inst getBBox]

@@ -5,6 +5,8 @@
 # The flow sources this file inside a procedure, so the procedures below
 # take what they share through '::'.
 
+source [file join [file dirname [info script]] db_procs.tcl]
+
 foreach name {LFVA_SPARE_PREFIX LFVA_SPARE_PITCH LFVA_SPARE_CELLS LFVA_CONTROL_STRIP LFVA_MACRO_HALO} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         utl::error FLW 1010 "$name is not set, so no spare cells can be placed."
@@ -24,16 +26,6 @@ if {![string is double -strict $pitch] || $pitch <= 0} {
 }
 if {[llength $contents] % 2 != 0} {
     utl::error FLW 1012 "LFVA_SPARE_CELLS must pair each master with a count."
-}
-
-proc spare_master {name} {
-    foreach lib [[ord::get_db] getLibs] {
-        set master [$lib findMaster $name]
-        if {$master ne "NULL"} {
-            return $master
-        }
-    }
-    utl::error FLW 1013 "Cell $name is not in the libraries."
 }
 
 proc spare_um {value} {
@@ -64,7 +56,7 @@ foreach {name count} $contents {
     if {![string is integer -strict $count] || $count < 1} {
         utl::error FLW 1014 "LFVA_SPARE_CELLS gives $name a count of '$count'."
     }
-    set master [spare_master $name]
+    set master [find_master $name]
     for {set copy 0} {$copy < $count} {incr copy} {
         lappend members $master
     }
@@ -75,8 +67,8 @@ foreach {name count} $contents {
 # it is taken into use, all others low. The clock pins go to a tie too,
 # which keeps the spare flops off the clock tree.
 set fanout_limit 8
-set tie_low  [spare_master sg13g2_tielo]
-set tie_high [spare_master sg13g2_tiehi]
+set tie_low  [find_master sg13g2_tielo]
+set tie_high [find_master sg13g2_tiehi]
 set low_loads  0
 set high_loads 0
 foreach master $members {
