@@ -28,9 +28,11 @@ LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # laypnr's tree builder takes the slew aim and the skew bound of the
 # specification (section 11.5) as options of its own. CTS_ARGS replaces
-# the flow's cluster options, so they are given again.
+# the flow's cluster options, so they are given again. LFVA_CTS_TIMING = 0
+# builds the tree without looking at the data paths (-no_timing).
 export CTS_ARGS = -sink_clustering_size $(LFVA_CTS_SINKS) -sink_clustering_max_diameter $(LFVA_CTS_DIAMETER) \
-                  -max_slew $(LFVA_CTS_SLEW) -max_skew $(LFVA_CTS_SKEW) -no_inverters
+                  -max_slew $(LFVA_CTS_SLEW) -max_skew $(LFVA_CTS_SKEW) -no_inverters \
+                  $(if $(filter 0,$(LFVA_CTS_TIMING)),-no_timing)
 
 # laypnr draws no pictures, openroad does from a DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
