@@ -54,6 +54,21 @@ export LFVA_SRAM_LEAD_RANGE = 0.05
 # trial runs, 4.9 mW at 7.40 ns; at 0.19 ns it built 555 buffers, 3.8 mW
 LFVA_CTS_SLEW = 0.19
 
+# The tree is built without looking at the data paths. With the register
+# clock timed at 14.80 ns, the builder spent drive on them: 22
+# sg13g2_buf_16 and 120 sg13g2_buf_8 against release 2.0's 12 and 64, and
+# 4.28 mW in the clock network by sign-off's power item, against 3.87 mW
+# built without them (trials, runs record of release 2.1)
+LFVA_CTS_TIMING = 0
+
+# One sg13g2_buf_4 between the clock port's net and the tree's first
+# buffer. The tree built without the data paths brings the registers in
+# at 1.55 ns, and no chain from the macros' branch then reaches lane 2's
+# macros, 2,000 um from the root, with their lead and an input slew
+# within 0.25 ns (0.45 ns on the direct wire). The buffer moves every
+# register 0.16 ns later and leaves the macros' branch where it is.
+export LFVA_TREE_ROOT_DELAY = sg13g2_buf_4
+
 # Double spacing on every trunk net of the clock trees, for all layers
 export LFVA_TRUNK_SPACING = *2
 

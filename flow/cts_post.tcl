@@ -81,6 +81,31 @@ $::sram_root setLocation $root_x [expr {$root_y + [$root_master getHeight]}]
 $::sram_root setPlacementStatus PLACED
 lappend ::taps [output_of $::sram_root]
 
+# Delay at the tree's root
+#
+# An early tree leaves the far macros no chain from the macros' branch
+# that reaches their lead within the slew and stage length. A delay
+# between the port's net and the tree's first buffer moves every
+# register later and leaves the macros' branch where it is.
+if {[info exists ::env(LFVA_TREE_ROOT_DELAY)] && $::env(LFVA_TREE_ROOT_DELAY) ne ""} {
+    set driver $port_net
+    set index 0
+    foreach cell $::env(LFVA_TREE_ROOT_DELAY) {
+        incr index
+        set master [find_master $cell]
+        set stage [odb::dbInst_create $block $master clock_root_delay_$index]
+        set net [odb::dbNet_create $block clock_root_delay_net_$index]
+        $net setSigType CLOCK
+        [$stage findITerm A] connect $driver
+        [output_of $stage] connect $net
+        $stage setLocation $root_x [expr {$root_y - $index * [$master getHeight]}]
+        $stage setPlacementStatus PLACED
+        set driver $net
+    }
+    $root_load disconnect
+    $root_load connect $driver
+}
+
 if {![llength $::taps]} {
     utl::error FLW 951 "The tree of $::sram_clock_net has no buffers to tap."
 }
