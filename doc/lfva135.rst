@@ -205,6 +205,12 @@ with the 5% late derate, must be no later than release 1.2's 1.852 ns (ECO
 1's run record, section 3). The port budgets (section 3) and the shift-mode
 reset bound (section 6) count from it.
 
+``make g135-check-tree-cells`` (signoff/scripts/tree_cell_check.py) follows
+clk and s_axi_aclk in the final DEF from their ports through buffers,
+inverters and clock gates down to the register and SRAM clock pins. It fails
+when these buffers, inverters and clock gates together number more than 600,
+and on a cell that the Liberty files do not hold.
+
 4.1 Trunk rule
 --------------
 

@@ -32,7 +32,7 @@ $(addprefix g135-,$(G135_STAGES)): g135-%: eco1-source
 # The checks of release 1.1 on the grade's files and settings, with the
 # spare cells read apart, the latency with fill on, the spare cells' own
 # check and the workload power, which sign-off gives no figure of for the
-# grade (signoff/pending).
+# grade (signoff/pending), and the cell count of the clock trees.
 G135_CHECK_VARS = DEF=build/lfva135/lfva/final/lfva.def SYNTH_DEF=build/lfva135/lfva/synth/lfva.def \
                   ODB=build/lfva135/lfva/final/lfva.odb GDS=build/lfva135/lfva/final/lfva.gds \
                   NETLIST=build/lfva135/lfva/final/lfva.v SPEF_DIR=build/signoff/lfva_135/parasitics \
@@ -42,7 +42,8 @@ G135_CHECK_VARS = DEF=build/lfva135/lfva/final/lfva.def SYNTH_DEF=build/lfva135/
                   SPARE_PREFIX=$(G135_SPARE_PREFIX) LEAD_RANGE="0.7 0.9"
 G135_SPARE_PREFIX = spare_
 
-G135_CHECKS = $(addprefix g135-,$(CHECKS)) g135-check-latency-fill g135-check-spares g135-check-power
+G135_CHECKS = $(addprefix g135-,$(CHECKS)) g135-check-latency-fill g135-check-spares g135-check-tree-cells \
+              g135-check-power
 
 .PHONY: g135-checks $(G135_CHECKS)
 g135-checks: $(G135_CHECKS)

@@ -134,6 +134,23 @@ check-spares:
 .PHONY: check-spares
 
 # ----------------------------------------------------------------------
+# Clock tree cells
+# ----------------------------------------------------------------------
+
+# Buffers, inverters and clock gates of the clock trees, from each port in
+# TREE_CLOCK_PORTS down to the register and SRAM clock pins. The 600 cells
+# are the 135 MHz grade's limit, so the target is not one of CHECKS.
+TREE_CLOCK_PORTS ?= clk s_axi_aclk
+TREE_CELL_LIMIT  ?= 600
+TREE_LIBERTY     ?= $(SLOW_LIB_FILES)
+
+check-tree-cells:
+	DEF=$(DEF) LIBERTY="$(TREE_LIBERTY)" CLOCK_PORTS="$(TREE_CLOCK_PORTS)" TREE_CELL_LIMIT=$(TREE_CELL_LIMIT) \
+	  $(PYTHON) $(CHECK_SCRIPTS)/tree_cell_check.py
+
+.PHONY: check-tree-cells
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

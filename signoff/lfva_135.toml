@@ -218,6 +218,15 @@ build   = 'sed -i -E "/^ +- spare_lane1_g09_/d" build/lfva135/lfva/final/lfva.de
 command = "make g135-check-spares"
 says    = "FAIL: reach"
 needs   = ["build/lfva135/lfva/final/lfva.def"]
+
+# Forty buffers on the clk port's net take the tree above its 600 cells.
+[[fault]]
+name    = "tree_cells_extra_buffers"
+build   = '''awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $2 + 40, ";"; for (i = 0; i < 40; i++) printf "    - clk_extra_%d sg13g2_buf_2 + PLACED ( %d 400680 ) FS ;\n", i, 20160 + 2400 * i; next } /^    - clk \( PIN clk \)/ { extra = ""; for (i = 0; i < 40; i++) extra = extra " ( clk_extra_" i " A )"; sub(/ \+ USE CLOCK/, extra " + USE CLOCK") } 1' build/lfva135/lfva/final/lfva.def > build/lfva135/lfva/final/lfva.def.fault && mv build/lfva135/lfva/final/lfva.def.fault build/lfva135/lfva/final/lfva.def'''
+command = "make g135-check-tree-cells"
+says    = "above the limit of 600"
+needs   = ["build/lfva135/lfva/final/lfva.def"]
+
 [[fault]]
 name    = "power_heavy_outputs"
 build   = 'echo "set_load 20.0 [all_outputs]" >> constraints/lfva_135_func.sdc'
