@@ -42,11 +42,14 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The lead is placed within 0.05 ns of 0.85 ns on the tree's estimates,
-# since routing took up to 0.1 ns off it in trials, so that the routed
-# lead keeps to 0.7 to 0.9 ns
-export LFVA_SRAM_LEAD       = 0.85
-export LFVA_SRAM_LEAD_RANGE = 0.05
+# The lead is placed within 0.03 ns of 0.80 ns on the tree's estimates.
+# On the tree built without the data paths and delayed at its root,
+# routing and sign-off's parasitics added 0.013 to 0.066 ns to the placed
+# leads (0.82 to 0.88 ns placed, 0.84 to 0.93 ns on sign-off's
+# parasitics), since the flops' tree has the longer wires, so the leads
+# keep to 0.7 to 0.9 ns
+export LFVA_SRAM_LEAD       = 0.80
+export LFVA_SRAM_LEAD_RANGE = 0.03
 
 # A slew aim of 0.19 ns at slow in place of 0.18 ns: at 0.18 ns the tree
 # builder, which spends drive on the timing of the faster clock, built
@@ -68,6 +71,15 @@ LFVA_CTS_TIMING = 0
 # within 0.25 ns (0.45 ns on the direct wire). The buffer moves every
 # register 0.16 ns later and leaves the macros' branch where it is.
 export LFVA_TREE_ROOT_DELAY = sg13g2_buf_4
+
+# A clock gate whose registers arrive more than 0.05 ns after the clock's
+# mean on the tree's estimates leaves its net for a tap earlier by the
+# difference, through one or two buffers of its own (the rebuild's record,
+# section 5)
+export LFVA_LATE_GATES        = 1
+export LFVA_LATE_GATE_CLOCK   = clk
+export LFVA_LATE_GATE_MARGIN  = 0.05
+export LFVA_LATE_GATE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # Double spacing on every trunk net of the clock trees, for all layers
 export LFVA_TRUNK_SPACING = *2

@@ -429,6 +429,11 @@ foreach name $::sram_clock_pins {
 $::sram_root setDoNotTouch 1
 [[output_of $::sram_root] getNet] setDoNotTouch 1
 
+# Late gated branches
+if {[info exists ::env(LFVA_LATE_GATES)] && $::env(LFVA_LATE_GATES)} {
+    source [file join [file dirname [info script]] late_gates.tcl]
+}
+
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
