@@ -249,20 +249,23 @@ proc connect_input {input net} {
     $net setDoNotTouch $kept
 }
 
-proc clear_lead {name} {
-    set block  [ord::get_db_block]
-    set buffer $::macro_buffer($name)
-    disconnect_input [$buffer findITerm A]
-    foreach stage $::lead_chain($name) {
+# Takes the stages of a chain out with their nets
+proc remove_chain {stages} {
+    foreach stage $stages {
         disconnect_input [$stage findITerm A]
     }
-    foreach stage $::lead_chain($name) {
+    foreach stage $stages {
         set net [[output_of $stage] getNet]
         odb::dbInst_destroy $stage
         if {$net ne "NULL"} {
             odb::dbNet_destroy $net
         }
     }
+}
+
+proc clear_lead {name} {
+    disconnect_input [$::macro_buffer($name) findITerm A]
+    remove_chain $::lead_chain($name)
     set ::lead_chain($name) {}
 }
 
@@ -320,27 +323,37 @@ proc chain_candidates {name} {
     return $chosen
 }
 
-# Builds a chain of the given length and stage cell from the tap net to
-# the macro's buffer: its first stage next to the tap, the others spread
-# evenly towards the macro, so that each drives an equal part of the way.
-proc build_chain {name net tap_x tap_y stages master} {
+# A chain of the given length and stage cell from a tap net towards an end
+# point: its first stage next to the tap, the others spread evenly towards
+# the end, so that each drives an equal part of the way. Gives the stages
+# and the chain's last net.
+proc clock_chain {cell_prefix net_prefix net tap_x tap_y end_x end_y stages master} {
     set block  [ord::get_db_block]
-    set buffer $::macro_buffer($name)
-    set suffix [string map {. _} [regsub {\.u_macro$} $name {}]]
-    lassign [$buffer getLocation] end_x end_y
+    set stages_built {}
     set driver $net
     for {set i 1} {$i <= $stages} {incr i} {
-        set stage [odb::dbInst_create $block $master sram_clock_lead_${suffix}_$i]
+        set stage [odb::dbInst_create $block $master ${cell_prefix}_$i]
         set x [expr {round($tap_x + ($end_x - $tap_x) * ($i - 1) / double($stages))}]
         set y [expr {round($tap_y + ($end_y - $tap_y) * ($i - 1) / double($stages))}]
         $stage setLocation $x $y
         $stage setPlacementStatus PLACED
         connect_input [$stage findITerm A] $driver
-        set driver [odb::dbNet_create $block sram_clock_lead_net_${suffix}_$i]
+        set driver [odb::dbNet_create $block ${net_prefix}_$i]
         $driver setSigType CLOCK
         [output_of $stage] connect $driver
-        lappend ::lead_chain($name) $stage
+        lappend stages_built $stage
     }
+    return [list $stages_built $driver]
+}
+
+# The chain from the tap net to the macro's buffer
+proc build_chain {name net tap_x tap_y stages master} {
+    set buffer $::macro_buffer($name)
+    set suffix [string map {. _} [regsub {\.u_macro$} $name {}]]
+    lassign [$buffer getLocation] end_x end_y
+    lassign [clock_chain sram_clock_lead_$suffix sram_clock_lead_net_$suffix $net $tap_x $tap_y \
+                 $end_x $end_y $stages $master] chain driver
+    set ::lead_chain($name) $chain
     connect_input [$buffer findITerm A] $driver
 }
 

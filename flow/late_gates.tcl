@@ -65,37 +65,16 @@ proc gate_slew {gate} {
 
 proc clear_gate_chain {gate} {
     disconnect_input [$gate findITerm CLK]
-    foreach stage $::gate_chain($gate) {
-        disconnect_input [$stage findITerm A]
-    }
-    foreach stage $::gate_chain($gate) {
-        set net [[output_of $stage] getNet]
-        odb::dbInst_destroy $stage
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-    }
+    remove_chain $::gate_chain($gate)
     set ::gate_chain($gate) {}
 }
 
-# First stage next to the tap, the others spread towards the gate
 proc build_gate_chain {gate net tap_x tap_y stages master} {
-    set block  [ord::get_db_block]
     set suffix [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
     lassign [$gate getLocation] end_x end_y
-    set driver $net
-    for {set i 1} {$i <= $stages} {incr i} {
-        set stage [odb::dbInst_create $block $master late_gate_buffer_${suffix}_$i]
-        set x [expr {round($tap_x + ($end_x - $tap_x) * ($i - 1) / double($stages))}]
-        set y [expr {round($tap_y + ($end_y - $tap_y) * ($i - 1) / double($stages))}]
-        $stage setLocation $x $y
-        $stage setPlacementStatus PLACED
-        connect_input [$stage findITerm A] $driver
-        set driver [odb::dbNet_create $block late_gate_net_${suffix}_$i]
-        $driver setSigType CLOCK
-        [output_of $stage] connect $driver
-        lappend ::gate_chain($gate) $stage
-    }
+    lassign [clock_chain late_gate_buffer_$suffix late_gate_net_$suffix $net $tap_x $tap_y \
+                 $end_x $end_y $stages $master] chain driver
+    set ::gate_chain($gate) $chain
     connect_input [$gate findITerm CLK] $driver
 }
 
