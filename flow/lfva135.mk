@@ -85,17 +85,36 @@ g135-equivalence-final: g135-final
 # ----------------------------------------------------------------------
 
 .PHONY: g135-reports g135-handoff g135-handoff-readback g135-summary
-# The power of each instance comes from the project's own power check
-# (g135-check-power), since sign-off gives none for the grade.
+# The clock tree report takes sign-off's power of each instance. The IR
+# estimate, a cross-check of sign-off's ir item, takes the project's own
+# power check (g135-check-power).
 G135_POWER = $(PROJECT)/build/checks/lfva_135/power/instances.tsv
 
-g135-reports:
-	$(MAKE) --no-print-directory clock-tree-report $(G135_VARS) SIGNOFF_RUN=$(PROJECT)/build/signoff/lfva_135 \
-	    POWER_FILE=$(G135_POWER)
+g135-reports: g135-register-paths
+	$(MAKE) --no-print-directory clock-tree-report $(G135_VARS) SIGNOFF_RUN=$(PROJECT)/build/signoff/lfva_135
 	$(MAKE) --no-print-directory ir-estimate-run $(G135_VARS) IR_POWER=$(G135_POWER)
 	$(MAKE) --no-print-directory g135-handoff-readback
 	$(MAKE) --no-print-directory capture-timing $(G135_VARS) CAPTURE_CONFIG=$(G135_SIGNOFF) \
 	    CAPTURE_NAME=capture_135
+
+# The register domain's worst paths on sign-off's parasitics, with
+# s_axi_aclk at the SDC's 14.80 ns and at the specification's 17.02 ns
+# (a copy of the constraints with that period)
+G135_REGISTER_DIR = build/checks/lfva_135/register
+G135_SPEC_SDC     = $(G135_REGISTER_DIR)/constraints/lfva_135_func.sdc
+
+.PHONY: g135-register-paths
+g135-register-paths:
+	rm -rf $(G135_REGISTER_DIR)
+	mkdir -p $(G135_REGISTER_DIR)/constraints
+	cp constraints/*.sdc $(G135_REGISTER_DIR)/constraints/
+	sed -i 's/^set register_period .*/set register_period 17.02/' $(G135_SPEC_SDC)
+	test $$(grep -c '^set register_period 17.02$$' $(G135_SPEC_SDC)) -eq 1
+	$(MAKE) --no-print-directory register-paths $(G135_CHECK_VARS) CHECK_DIR=$(G135_REGISTER_DIR)/sdc \
+	    > $(G135_REGISTER_DIR)/register_14p80.rpt
+	$(MAKE) --no-print-directory register-paths $(G135_CHECK_VARS) CHECK_DIR=$(G135_REGISTER_DIR)/specification \
+	    SDC=$(G135_SPEC_SDC) > $(G135_REGISTER_DIR)/register_17p02.rpt
+	grep -h -A6 '^Summary' $(G135_REGISTER_DIR)/register_14p80.rpt $(G135_REGISTER_DIR)/register_17p02.rpt
 
 G135_HANDOFF_VARS = $(G135_VARS) HANDOFF_FINAL=$(G135_BUILD)/final HANDOFF_STAMP=$(G135_BUILD)/stamps/final.done
 

@@ -88,6 +88,11 @@ check-arrival-selftest:
 check-lane-slack:
 	$(LAYOUT_ENV) PLACED=$(PLACED) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/lane_stage_slack.tcl
 
+# Worst paths of the register clock domain at slow and fast; a report,
+# not one of CHECKS
+register-paths:
+	$(LAYOUT_ENV) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/register_paths.tcl
+
 # ----------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------
