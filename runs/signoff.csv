@@ -16,18 +16,19 @@ lfva,timed_endpoints,13656
 lfva,wire_length_um,2.17301e+06
 lfva_135,bench_latency_cycles,9
 lfva_135,bench_pixel_rate_mps,135.135
-lfva_135,cell_area_um2,487687
+lfva_135,cell_area_um2,485229
 lfva_135,core_area_um2,2.39723e+06
 lfva_135,die_area_um2,2.48347e+06
 lfva_135,excepted_endpoints,4624
 lfva_135,exceptions,10
-lfva_135,hold_slack_ns,0.123997
+lfva_135,hold_slack_ns,0.128926
 lfva_135,max_delays_ns,7.4
 lfva_135,period_ns,7.4
-lfva_135,setup_slack_ns,0.384047
-lfva_135,synth_cells,27526
+lfva_135,power_mw,36.6441
+lfva_135,setup_slack_ns,0.535645
+lfva_135,synth_cells,27536
 lfva_135,timed_endpoints,14139
-lfva_135,wire_length_um,2.2784e+06
+lfva_135,wire_length_um,2.27799e+06
 lfva_eco1,bench_latency_cycles,9
 lfva_eco1,bench_pixel_rate_mps,117.509
 lfva_eco1,cell_area_um2,463998
