@@ -40,7 +40,9 @@ and the grade's run record gives the final ones. Rows G15 to G19 are the five
 cases that the grade's targets settle (135 MHz grade, section 10). The grade's fixes are in
 its settings and scripts and in the document Adze-LFVA 135 MHz grade, cited as
 135 MHz grade with its section, and they are covered by the grade's make
-targets, sign-off checks and runs.
+targets, sign-off checks and runs. Rows G20 to G23 are the cases that
+release 2.1 settles, the grade rebuilt with its register clock timed at the
+testbench's rate; row G20 replaces the fix of rows G1 and G15.
 
 The faults and their fixes are listed below.
 
@@ -343,4 +345,32 @@ G19   ECO 1 moved every start flop's clock 3.6 to   serious   Double spacing on 
       wires that did not change. A later change of            release 1.2 (135 MHz grade, section 4.1).
       the grade in metal alone meets the same                 Row G8 gives what the rule does not bound.
       trunk.
+G20   The grade's SDC stated s_axi_aclk at 17.02    serious   The SDC and the design file state 14.80 ns,   Sign-off power, ir, sdc, the
+      ns while its bench ran it at 14.807 ns.                 the bench's rate, so the grade is timed for   goals power_mw and
+      Sign-off's power item runs the other clocks             any register clock from 58.75 to 67.57 MHz    clock_power_mw (run
+      no faster than the SDC's, so it refused the             (135 MHz grade, sections 1.1 and 9). The      record-2.1)
+      workload, the ir item and two goals gave no             'tool:' rows are withdrawn.
+      figure, and release 2.0 was not signed off.
+      Its 'tool:' rows did not hold.
+G21   Rebuilt with the data paths in view, the      serious   The tree is built without the data paths      Sign-off power, make
+      tree builder spent drive on them (22                    and one sg13g2_buf_4 delays it at its root,   g135-check-tree-cells,
+      sg13g2_buf_16 and 120 sg13g2_buf_8), 4.28 mW            so that the macros' branch reaches lane 2     g135-check-sram-lead (run
+      in the clock network and 37.11 mW in all by             through two buffers (135 MHz grade, section   record-2.1)
+      sign-off, and an early tree that left lane              4; the rebuild's record, section 4).
+      2's macros on a wire of 0.51 ns slew.
+G22   Release 2.0 missed clk skew at slow (0.196    minor     Two structural changes at the late gates      make g135-check-clocks on
+      against 0.184 ns), with lane 2's settings,              (gates placed among their registers; late     sign-off's parasitics (run
+      capture and fill gates' registers latest.               gates fed from an earlier tap by a branch of  record-2.1)
+      Earlier changes had moved the builder's                 their own) were built on three trees and
+      settings, not the tree at that cause.                   made skew worse on the kept one, so neither
+                                                              is kept. The rebuilt tree meets skew on its
+                                                              own (the rebuild's record, section 5).
+G23   Mutant 5 (bit 2 of ~raise in u_settings       minor     None in this release, since the bench is      Sign-off mutants (29 of 30;
+      stuck at 1) shows only when FRAMING is                  locked and holds the twelve runs that         open)
+      cleared after a framing event with the core             sign-off allows. The directed test that it
+      out of reset. The bench reaches that case               needs clears FRAMING by a write of one, and
+      only in the random test's register-reset                by s_axi_aresetn alone, after a framing
+      round, where the clocks' phase decides it,              event with the core running, and checks that
+      so release 1.2's catch at 8.51 ns was one of            the flag stays clear. Listed for both
+      phase, and the mutant survives at 7.40 ns.              releases.
 ====  ============================================  ========  ============================================  ==============================

@@ -721,8 +721,14 @@ section 3.1.
 Clock         func                   shift   Domain
 ============  =====================  ======  ========
 clk           7.40 ns (135.1 MHz)    40 ns   core
-s_axi_aclk    17.02 ns (58.75 MHz)   40 ns   register
+s_axi_aclk    14.80 ns (67.57 MHz)   40 ns   register
 ============  =====================  ======  ========
+
+The register clock is timed at 14.80 ns, the rate at which the grade's
+testbench runs it and at which sign-off's power item runs the workload.
+The grade therefore serves any register clock from 58.75 MHz (17.02 ns, the
+specification's period) up to 67.57 MHz, with the port budgets below at
+that clock's edge. Release 2.0 was timed at 17.02 ns.
 
 The mean flop arrival and the skew of each clock are given below in ns,
 with the 5% late derate of the constraints (the project's clock report on
@@ -758,11 +764,11 @@ Inputs                                          Clock        Period  Latest     
 tile_data[127:0], tile_valid, tile_sof,         clk          7.40    3.8        0         3.35
 tile_eol
 tcon_frame, tcon_line, tcon_pixel               clk          7.40    3.4        0         3.75
-s_axi_* inputs                                  s_axi_aclk   17.02   8.5        0         8.27
+s_axi_* inputs                                  s_axi_aclk   14.80   8.5        0         6.05
 scan_in[7:1]                                    clk          7.40    3.70       0         3.45
-scan_in[0]                                      s_axi_aclk   17.02   3.70       0         13.07
+scan_in[0]                                      s_axi_aclk   14.80   3.70       0         10.85
 scan_en                                         clk,         7.40,   3.70       0         3.45,
-                                                s_axi_aclk   17.02                        13.07
+                                                s_axi_aclk   14.80                        10.85
 ==============================================  ===========  ======  =========  ========  =======
 
 What the block delivers at each output in the func mode is listed below.
@@ -773,9 +779,9 @@ Outputs                                         Clock        Period  Valid by   
 ==============================================  ===========  ======  =========  ========  =======
 tile_ready                                      clk          7.40    3.35       0         3.8
 tcon_rgb[23:0], tcon_valid                      clk          7.40    3.75       0         3.4
-s_axi_* outputs                                 s_axi_aclk   17.02   8.27       0         8.5
+s_axi_* outputs                                 s_axi_aclk   14.80   6.05       0         8.5
 scan_out[7:1]                                   clk          7.40    3.45       0         3.70
-scan_out[0]                                     s_axi_aclk   17.02   13.07      0         3.70
+scan_out[0]                                     s_axi_aclk   14.80   10.85      0         3.70
 ==============================================  ===========  ======  =========  ========  =======
 
 The shift mode keeps 20 ns outside on 40 ns clocks at every port. rst_n,

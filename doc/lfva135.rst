@@ -15,11 +15,12 @@ that the chip can take either part in the same place.
 
 The grade is a new implementation of release 1.2's RTL (the patched copy
 that ECO 1 made) from synthesis to GDS. The register map, the ports, the
-modes, the floorplan and macro places, the clock tree settings and the SRAM
-clock lead stay as they are. What differs is the core period and every bound
-tied to it, a balanced buffer tree on the resets that scan_mode bypasses, a
-rule on the clock trunk, pins placed from a table, and groups of spare
-cells, since the grade is the base for later changes in metal alone.
+modes, the floorplan and macro places and the SRAM clock lead stay as they
+are. What differs is the core period and every bound tied to it, the
+register clock's timed period, a clock tree built for power, a balanced
+buffer tree on the resets that scan_mode bypasses, a rule on the clock
+trunk, pins placed from a table, and groups of spare cells, since the grade
+is the base for later changes in metal alone.
 ``make signoff`` builds and signs off release 1.2 and the grade. The
 specification applies to the grade unchanged, and where one of its figures
 depends on the core period, the grade's figure is derived here.
@@ -36,11 +37,16 @@ The clocks of each mode are given below.
 Clock         func                  shift    Domain    Release 1.2, func
 ============  ====================  =======  ========  ====================
 clk           7.40 ns, 135.1 MHz    40 ns    core      8.51 ns, 117.5 MHz
-s_axi_aclk    17.02 ns, 58.75 MHz   40 ns    register  17.02 ns, 58.75 MHz
+s_axi_aclk    14.80 ns, 67.57 MHz   40 ns    register  17.02 ns, 58.75 MHz
 ============  ====================  =======  ========  ====================
 
-The register clock keeps the period that it has in use. Uncertainty, on-chip
-variation and corners are those of the specification, section 11.1.
+The register clock is timed at 14.80 ns, the rate at which the grade's
+testbench runs it (twice the core period plus 7 ps, 14.807 ns) and at which
+sign-off's power item runs the workload, since that item takes no clock
+faster than the SDC's. The specification's 17.02 ns is the longest period
+that the grade's limits allow, so the grade is timed for any register clock
+from 58.75 MHz up to 67.57 MHz. Uncertainty, on-chip variation and corners
+are those of the specification, section 11.1.
 
 1.2 Budgets
 -----------
@@ -103,13 +109,17 @@ Placement     no POST_GLOBAL_PLACE_TCL    POST_GLOBAL_PLACE_TCL =           rese
                                           LFVA_SPARE_PREFIX = ``spare_``,
                                           LFVA_SPARE_PITCH = 220,
                                           LFVA_SPARE_CELLS
-Clock tree    leaves of up to 8 sinks,    LFVA_CTS_SLEW = 0.19, the rest    the tree's cells and power
-              clusters up to 120 um,      unchanged                         (section 4)
-              slew aim 0.18 ns, skew
+Clock tree    leaves of up to 8 sinks,    LFVA_CTS_SLEW = 0.19,             the tree's cells and power
+              clusters up to 120 um,      LFVA_CTS_TIMING = 0, the rest     (section 4)
+              slew aim 0.18 ns, skew      unchanged
               bound 0.08 ns, buffers
-              only
-Clock tree    SRAM lead 0.8 ns, range     LFVA_SRAM_LEAD = 0.85,            the lead range at 7.40 ns
-              0.1 ns                      LFVA_SRAM_LEAD_RANGE = 0.05       after routing (section 5)
+              only, data paths in view
+Clock tree    tree from the clock         LFVA_TREE_ROOT_DELAY =            lane 2's macro leads (section 4)
+              port's net                  sg13g2_buf_4
+Clock tree    SRAM lead 0.8 ns, range     LFVA_SRAM_LEAD = 0.80,            the lead range at 7.40 ns
+              0.1 ns                      LFVA_SRAM_LEAD_RANGE = 0.03       after routing (section 5)
+Clock tree    gates as the tree builder   LFVA_LATE_GATES = 1, margin       lane gates' late registers
+              leaves them                 0.05 ns                           (section 4)
 Clock tree    no trunk rule               LFVA_TRUNK_SPACING = \*2          double spacing on the trunk
                                                                             (section 4)
 Clock tree    port buffers free for       LFVA_KEEP_PORT_BUFFERS = 1        a buffer between every port
@@ -170,10 +180,10 @@ Ports                                  Period     External  Uncertainty  Inside 
 =====================================  =========  ========  ===========  =========  ===========
 tile_* (north)                         7.40 ns    3.8 ns    0.25 ns      3.35 ns    4.46 ns
 tcon_* (south)                         7.40 ns    3.4 ns    0.25 ns      3.75 ns    4.86 ns
-s_axi_* (west)                         17.02 ns   8.5 ns    0.25 ns      8.27 ns    8.27 ns
+s_axi_* (west)                         14.80 ns   8.5 ns    0.25 ns      6.05 ns    8.27 ns
 scan_en, scan_in, scan_out in func,    7.40 ns    3.70 ns   0.25 ns      3.45 ns    4.01 ns
 core chains
-scan_en, scan_in[0], scan_out[0] in    17.02 ns   3.70 ns   0.25 ns      13.07 ns   12.52 ns
+scan_en, scan_in[0], scan_out[0] in    14.80 ns   3.70 ns   0.25 ns      10.85 ns   12.52 ns
 func, register domain
 Every port in shift                    40 ns      20 ns     0.25 ns      19.75 ns   19.75 ns
 =====================================  =========  ========  ===========  =========  ===========
@@ -181,19 +191,41 @@ Every port in shift                    40 ns      20 ns     0.25 ns      19.75 n
 The north and south ports lose the whole change of period, 1.11 ns. Their
 registers are placed near the pins (the specification, section 12.3), the
 tile registers over the control strip below the north pins and each lane's
-output registers near its tcon_rgb pins, so these paths are short.
+output registers near its tcon_rgb pins, so these paths are short. The west
+ports lose 2.22 ns at the register clock's 14.80 ns, and the register file
+sits beside them in the strip's west end.
 
 4 Clock tree
 ============
 
 The grade's tree is built with release 1.1's settings (the specification,
-sections 11.2 and 11.5), except for a slew aim of 0.19 ns at slow in place
-of 0.18 ns. The tree builder spends drive on the timing of the clock it
-serves, and at the faster clock and 0.18 ns it built far more and larger
-buffers than release 1.1's derivation gives (the grade's trial record,
-section 5), over
-the cell count and the power below. At 0.19 ns, about 0.13 ns at typical
-against sign-off's limit of 0.15 ns, it builds a tree of release 1.1's kind.
+sections 11.2 and 11.5), with three changes. The slew aim is 0.19 ns at slow
+in place of 0.18 ns, about 0.13 ns at typical against sign-off's limit of
+0.15 ns. The tree builder builds the tree without looking at the data
+paths, on whose timing it otherwise spends drive: at 0.18 ns it built far
+more and larger buffers than release 1.1's derivation gives (the grade's
+trial record, section 5), and with the register clock at 14.80 ns and the
+data paths in view it built 22 sg13g2_buf_16 and 120 sg13g2_buf_8, over the
+power below (the rebuild's record). And one sg13g2_buf_4 stands between the
+clock port's net and the tree's first buffer. Built for skew and slew
+alone, the tree brings the registers in at about 1.55 ns at slow, and no
+chain from the macros' own branch, which starts at the port's net next to
+the root, then reaches lane 2's macros 2,000 um away with their lead of
+section 5 and an input slew within 0.25 ns. The buffer moves every register
+about 0.16 ns later and the macros' branch not at all.
+
+After the leads are placed, a clock gate whose registers arrive more than
+0.05 ns after the clock's mean register arrival, on the tree's estimates,
+leaves its net and is fed from a tap of the ungated tree that is earlier by
+the difference, through one or two buffers of its own placed from the tap
+towards the gate (flow/late_gates.tcl). The tree builder balances a gate's
+clock pin like a register's, so the registers behind the gate come in late
+by the gate's delay and its subtree, and it fills its nets to the fanout
+limit, so no tap as it is has a free slot at the arrival needed. On the
+grade's tree the step moves lane 2's low fill gate (4 registers, 0.056 ns
+late); the routed skew also moves with the loads that it shifts on the
+tree (the rebuild's record, section 5).
+
 Every net of the tree, like every other net, drives at most 8 loads, the
 Liberty's fanout limit, and the tree holds at most 600 cells. The tree's power limit is 3.4 mW at 117.5 MHz. With the same energy a
 cycle it becomes 3.4 x 8.51 / 7.40 = 3.91 mW at 7.40 ns, and the grade takes
@@ -209,7 +241,8 @@ reset bound (section 6) count from it.
 clk and s_axi_aclk in the final DEF from their ports through buffers,
 inverters and clock gates down to the register and SRAM clock pins. It fails
 when these buffers, inverters and clock gates together number more than 600,
-and on a cell that the Liberty files do not hold.
+on a cell that the Liberty files do not hold, and on a load of a clock net
+that is neither a tree cell, a register, an SRAM nor an antenna diode.
 
 4.1 Trunk rule
 --------------
@@ -293,10 +326,14 @@ as derived for release 1.1 and leaves the read paths about 0.6 ns of slack.
 The grade keeps that range: 0.7 to 0.9 ns on each macro's mean at slow, and
 hold positive on all 456 macro input pins at both corners.
 
-The clock tree stage places each lead on the tree's estimates, and routing
-took up to 0.1 ns off the leads of the grade's trials, once below 0.7 ns. The
-grade therefore aims the placement at 0.85 ns and accepts a tap or chain
-only within 0.05 ns of it. ``make g135-check-sram-lead`` fails when a
+The clock tree stage places each lead on the tree's estimates, and the
+routed lead on sign-off's parasitics differs from it. On release 2.0's tree
+routing took up to 0.1 ns off the leads, once below 0.7 ns. On release
+2.1's tree, built without the data paths and delayed at its root, routing
+added 0.013 to 0.066 ns to them instead, since the flops' tree has the
+longer wires, and three macros came to 0.909 to 0.927 ns. The grade
+therefore aims the placement at 0.80 ns and accepts a tap or chain only
+within 0.03 ns of it. ``make g135-check-sram-lead`` fails when a
 macro's mean lead at slow on sign-off's parasitics leaves 0.7 to 0.9 ns
 (LEAD_RANGE).
 
@@ -505,24 +542,25 @@ outline with release 1.2's final DEF, so a pin that moved anywhere in the
 flow fails sign-off. The pins are written FIXED in the grade, where release
 1.2 has them PLACED, at the same positions and with the same shapes.
 
-9 Bench clock and power
-=======================
+9 Register clock and power
+==========================
 
 Sign-off's bench check wants each clock's stated period applied by some run
-of the testbench. The locked testbench runs s_axi_aclk at twice the core
-period plus 7 ps, 14.807 ns at 7.40 ns, and takes no other period. The
-grade's design file (signoff/lfva_135.design.json) therefore states
-s_axi_aclk with a period of 14.81 ns and a target of 17.02 ns, while the SDC
-and the limits keep 17.02 ns. The bench thus runs the register clock faster
-than in use, at 67.5 MHz against 58.75 MHz.
+of the testbench, and the locked testbench runs s_axi_aclk at twice the core
+period plus 7 ps, 14.807 ns at 7.40 ns, and takes no other period. Sign-off's
+power item runs the workload with the clock that has the most registers at
+the SDC's period and takes no other clock faster than the SDC's. The grade's
+SDC therefore states s_axi_aclk at 14.80 ns, and its design file the same
+period with the specification's 17.02 ns as the target. Release 2.0 kept
+17.02 ns in the SDC, and the power item refused its workload.
 
-Sign-off's power item accepts a second clock only at or below its
-signed-off frequency, so it gives no power figure for the grade, and its IR
-item, which needs that power, none either. This is a 'tool:' item of
-signoff/pending. The project's own workload power estimate stands in
-(``make g135-check-power``, on the final netlist with activity from a
-Verilator run of the workload, at the typical corner). It counts the
-register domain at 67.5 MHz and so overstates its power.
+The power and IR figures of the grade are sign-off's, with the register
+domain counted at the bench's 67.5 MHz, which overstates its power against
+a register clock of 58.75 MHz. The project's own workload estimate (``make
+g135-check-power``, on the final netlist with activity from a Verilator run
+of the workload at the typical corner) and its static IR estimate (``make
+g135-reports``) stay as cross-checks, and the run record gives both beside
+sign-off's.
 
 10 Targets
 ==========
@@ -550,8 +588,8 @@ Shift-mode reset                 within 7.40 ns from rst_n and s_axi_aresetn, th
 SRAM clock lead                  0.7 to 0.9 ns at slow on each macro's mean, hold positive on
                                  all 456 macro input pins at both corners
 Power, workload, typical         at most 37.0 mW, the grade's limit, and at most 3.9 mW in the
-                                 clock tree (release 1.2's 31.46 and 3.30 mW scale to 36.2 and
-                                 3.8 mW)
+                                 clock tree, by sign-off's power item (release 1.2's 31.46 and
+                                 3.30 mW scale to 36.2 and 3.8 mW)
 Clock tree                       at most 600 cells
 Scan                             full scan, chains of one clock each, spare flops outside them
 Die and pins                     2,483,473 um2, outline and pins of release 1.2

@@ -34,6 +34,7 @@ eco1-trials    eco1    +0.817     0.000     +0.129     0         0        2,397,
 signoff-1.2    eco1    +0.817     0.000     +0.129     0         0        2,397,231
 g135-trials    final   +0.390     0.000     +0.133     0         0        2,397,231
 signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,231
+g135-rebuild   final   +0.392     0.000     +0.143     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -75,6 +76,13 @@ from a fresh clone on commit 75a6788, which built release 1.1, ECO 1 and
 the grade and signed off each in turn, release 1.1 and ECO 1 as in
 signoff-1.2 (``lfva135.rst``). Its row gives the grade's figures.
 
+Release 2.1 rebuilds the grade with its register clock timed at 14.80 ns,
+the testbench's rate, so that sign-off's power item judges it.
+g135-rebuild holds the rebuild's trials of the clock tree, the SRAM lead
+and the late clock gates, the row giving trial L3, whose layout the grade
+keeps (``lfva135-rebuild.rst``); run record-2.1 signed that layout off once
+with ``--record``.
+
 2 Cells
 =======
 
@@ -92,6 +100,7 @@ first-tree  27,263       32,027  32,586  33,204  33,425
 1.1         27,263       32,027  32,570  32,922  33,045
 1.2         27,587       -       -       -       33,482
 2.0         27,532       33,480  34,214  34,712  34,933
+2.1         27,542       33,548  34,377  34,551  34,711
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
@@ -118,3 +127,8 @@ placement on, which the counts include, and 227 reset tree buffers, placed
 with the spare cells after global placement. The tree stage adds 734 cells
 net (the clock tree of 555 buffers with the macros' branch, and repair),
 routing 498 and the ECO stage with its antenna repair 221.
+
+The rebuilt grade (row 2.1, run record-2.1) holds the same spare cells and
+ties. Its tree stage adds 829 cells net (the clock tree of 573 buffers with
+the macros' branch, the root buffer and the late gate's buffer, and
+repair), routing 174 and the ECO stage 160.
