@@ -358,13 +358,14 @@ G21   Rebuilt with the data paths in view, the      serious   The tree is built 
       in the clock network and 37.11 mW in all by             through two buffers (135 MHz grade, section   record-2.1)
       sign-off, and an early tree that left lane              4; the rebuild's record, section 4).
       2's macros on a wire of 0.51 ns slew.
-G22   Release 2.0 missed clk skew at slow (0.196    minor     Two structural changes at the late gates      make g135-check-clocks on
-      against 0.184 ns), with lane 2's settings,              (gates placed among their registers; late     sign-off's parasitics (run
-      capture and fill gates' registers latest.               gates fed from an earlier tap by a branch of  record-2.1)
-      Earlier changes had moved the builder's                 their own) were built on three trees and
-      settings, not the tree at that cause.                   made skew worse on the kept one, so neither
-                                                              is kept. The rebuilt tree meets skew on its
-                                                              own (the rebuild's record, section 5).
+G22   Release 2.0 missed clk skew at slow (0.196    minor     Late gates fed from an earlier tap through    make g135-check-clocks on
+      against 0.184 ns), with lane 2's settings,              one or two buffers of their own               sign-off's parasitics (runs
+      capture and fill gates' registers latest.               (flow/late_gates.tcl, at 0.05 ns over the     record-2.1 and signoff-2.1)
+      Earlier changes had moved the builder's                 mean; 135 MHz grade, section 4): 0.172 ns
+      settings, not the tree at that cause.                   at slow against 0.189 ns without. Gates
+                                                              placed among their registers made skew
+                                                              worse and are not kept (the rebuild's
+                                                              record, section 5).
 G23   Mutant 5 (bit 2 of ~raise in u_settings       minor     None in this release, since the bench is      Sign-off mutants (29 of 30;
       stuck at 1) shows only when FRAMING is                  locked and holds the twelve runs that         open)
       cleared after a framing event with the core             sign-off allows. The directed test that it

@@ -647,16 +647,18 @@ read back in run signoff-1.2 in the same way as section 7.1 describes.
 9 The 135 MHz grade
 ===================
 
-Release 2.0, the 135 MHz grade, is a second part of the block with release
-1.2's function, pins and outline and a core clock of 7.40 ns (135.1 MHz) at
-the slow corner, for panels that need more than 117.5 Mpixel/s. It is built
-afresh from release 1.2's RTL, from synthesis to GDS, so the chip can take
-either part in the same place (the 135 MHz grade, sections 1 and 2). Every
-figure of this section comes from run signoff-2.0, ``make signoff`` from a fresh
-clone with an empty build folder, which built release 1.1, ECO 1 and the
-grade and signed off each in turn, the grade with
-``signoff/lfva_135.toml``, and ran on the grade's final layout the
-project's own checks and the reports of ``make g135-reports``.
+Release 2.1, the 135 MHz grade, is a second part of the block with release
+1.2's function, pins and outline, a core clock of 7.40 ns (135.1 MHz) at the
+slow corner and a register clock timed at 14.80 ns, for panels that need
+more than 117.5 Mpixel/s. It is built afresh from release 1.2's RTL, from
+synthesis to GDS, so the chip can take either part in the same place (the
+135 MHz grade, sections 1 and 2). It supersedes release 2.0, whose register
+clock was timed at 17.02 ns. Every figure of this section comes from run
+signoff-2.1, ``make signoff`` from a fresh clone of the release commit with
+an empty build folder, which built release 1.1, ECO 1 and the grade and
+signed off each in turn, the grade with ``signoff/lfva_135.toml``, and ran
+on the grade's final layout the project's own checks and the reports of
+``make g135-reports``.
 
 9.1 What differs from the 117.5 MHz block
 -----------------------------------------
@@ -686,10 +688,12 @@ asynchronous inputs
 Reset nets bypassed in scan_mode    buffer chains built by    balanced buffer trees, 207 buffers in 4
                                     repair                    levels on rst_n and 20 in 3 levels on
                                                               s_axi_aresetn
-Clock trunk                         default rule, CTS_NDR_0   double spacing on all 113 trunk nets
+Clock trunk                         default rule, CTS_NDR_0   double spacing on all 134 trunk nets
                                     on the top 7 nets         (rule clock_trunk)
 Spare cells                         none                      50 groups (section 9.4)
-Placed cells                        33,476                    34,927, of which 900 are spare cells and
+Register clock, timed               17.02 ns (58.75 MHz)      14.80 ns (67.57 MHz), serving 58.75 to
+                                                              67.57 MHz
+Placed cells                        33,476                    34,705, of which 900 are spare cells and
                                                               their ties
 ==================================  ========================  ==========================================
 
@@ -737,23 +741,22 @@ the grade's layout and sign-off's parasitics).
 ============  ======  ==================  ======
 Clock         Corner  Mean flop arrival   Skew
 ============  ======  ==================  ======
-clk           slow    1.825               0.196
-clk           fast    0.745               0.092
-s_axi_aclk    slow    0.700               0.022
-s_axi_aclk    fast    0.303               0.018
+clk           slow    1.761               0.172
+clk           fast    0.758               0.084
+s_axi_aclk    slow    0.881               0.038
+s_axi_aclk    fast    0.371               0.020
 ============  ======  ==================  ======
 
-Without the derate the mean clk arrival at slow is 1.738 ns, which is
-sign-off's figure. The clk skew at slow is 0.012 ns above the grade's
-target of 0.184 ns, and setup and hold are met with it. The macros' clock
-pins lead the flops by 0.805 to 0.857 ns at slow, taken as the mean of
-each macro, within the range of 0.7 to 0.9 ns.
+Without the derate the mean clk arrival at slow is 1.677 ns. The clk skew
+is within the grade's targets of 0.184 ns at slow and 0.110 ns at fast. The
+macros' clock pins lead the flops by 0.811 to 0.854 ns at slow, taken as
+the mean of each macro, within the range of 0.7 to 0.9 ns.
 
 The port budgets count from the mean arrival of their clock at the
 block's registers, as section 3.3 describes. The north, south and west
 edges keep release 1.2's budgets, and the other functional ports take half
 the core period, 3.70 ns. A tile input must therefore arrive at slow no
-later than about 1.74 + 3.8 = 5.5 ns after the clk edge at the pin. What
+later than about 1.68 + 3.8 = 5.5 ns after the clk edge at the pin. What
 the chip must meet at each input in the func mode is listed below, in ns
 from the clock edge at the reference register.
 
@@ -796,48 +799,46 @@ Sign-off's slack on the grade is given below.
 =============================================  ======  ======  =========
 Path                                           Mode    Corner  Slack
 =============================================  ======  ======  =========
-Setup, worst path                              func    slow    +0.384 ns
-Setup, worst path (rst_n bound)                shift   slow    +1.297 ns
-Hold, worst path                               func    fast    +0.124 ns
-Hold, worst path                               shift   fast    +0.137 ns
-rst_n bound, to the reset pins                 shift   slow    +2.12 ns
-rst_n bound, to the port resets' data pins     shift   slow    +1.30 ns
-s_axi_aresetn bound                            shift   slow    +4.49 ns
+Setup, worst path                              func    slow    +0.536 ns
+Setup, worst path (rst_n bound)                shift   slow    +1.027 ns
+Hold, worst path                               func    fast    +0.129 ns
+Hold, worst path                               shift   fast    +0.129 ns
+Register domain, AXI inputs to registers       func    slow    +1.604 ns
+Register domain, registers to outputs          func    slow    +3.855 ns
 =============================================  ======  ======  =========
 
-The worst path of the shift mode runs from rst_n to the data pin of a port
-reset. The port resets are synchronous and are reached through the gate
-beside the reset multiplexer, not through the tree, so they keep less of the
-bound than the reset pins do.
+The worst path of the shift mode runs from rst_n through its reset tree to
+lane 0's settings clock gate. With s_axi_aclk at the specification's 17.02
+ns the register domain's paths gain 2.22 ns, the crossings none (the run
+record of release 2.1, section 2).
 
 9.3 Power
 ---------
 
-Sign-off's power item gives no figure for the grade. The testbench runs
-s_axi_aclk at 14.807 ns, faster than the 17.02 ns signed off, and the item
-accepts no clock faster than its signed-off frequency (the 135 MHz grade,
-section 9). The power below is therefore the project's workload estimate
-(``make g135-check-power``) at the typical corner, on the final netlist
-with the activity of the workload run.
+The power below is sign-off's, on the final netlist with the activity of
+the workload run at the typical corner, with the register domain at the
+testbench's 67.5 MHz. The project's own estimate (``make
+g135-check-power``) reads 36.31 mW, 3.84 mW in the clock network.
 
 ==========================  ======================  ======================
 Figure                      Release 1.2             135 MHz grade
 ==========================  ======================  ======================
 Core clock                  117.5 MHz               135.1 MHz
-Power, workload, typical    31.46 mW (sign-off)     36.39 mW (estimate)
+Register clock, workload    58.75 MHz               67.5 MHz
+Power, workload, typical    31.46 mW                36.64 mW
 Clock network               3.30 mW                 3.84 mW
 ==========================  ======================  ======================
 
-The grade draws about 30 mA from the 1.2 V supply. The estimate counts the
-register domain at the testbench's 67.5 MHz, so it overstates the power at
-58.75 MHz slightly, by about 0.2 mW. For scale, release 1.2's 31.46 mW at
-117.5 MHz becomes 36.2 mW at 135.1 MHz with the same energy a cycle.
+The grade draws about 31 mA from the 1.2 V supply. Counting the register
+domain at 67.5 MHz overstates the power at 58.75 MHz slightly. For scale,
+release 1.2's 31.46 mW at 117.5 MHz becomes 36.2 mW at 135.1 MHz with the
+same energy a cycle.
 
-Sign-off's IR item needs that power, so it gives no figure either. The
-project's static estimate on the grade's layout (``make g135-reports``,
-with the power of the workload estimate) gives at most 1.46 mV with chip
-straps at both ends of the block and 3.54 mV with a single chip strap at
-the worst height, within the block's 12 mV share.
+Sign-off's ir item, fed over every TopMetal1 strap, gives a static drop of
+0.72 mV (0.06%). The project's static estimate on the grade's layout
+(``make g135-reports``, with the power of its own estimate) gives at most
+1.54 mV with chip straps at both ends of the block and 3.64 mV with a
+single chip strap at the worst height, within the block's 12 mV share.
 
 9.4 Spare cells
 ---------------
@@ -897,13 +898,13 @@ Lane 2         beside u_sram_lo    g12, g13    685.57    2,229.16, 3,080.33
 
 No standard-cell site lies farther than 220 um from the centre of a group,
 measured along the routing grid. In the final layout the largest distance
-is 196.8 um.
+is 196.5 um.
 
 A change in metal alone taps the net near the logic that it changes,
 routes to the nearest group and back, and drives the long leg with the
 group's buffer. Up to 440 um of added route costs an x1 output about
-0.35 ns at slow, about as much as the worst slack of the lanes' weight
-stages (+0.384 ns), so such a change is timed before routing (the 135 MHz grade,
+0.35 ns at slow, nearly as much as the worst slack of the lanes' weight
+stages (+0.536 ns), so such a change is timed before routing (the 135 MHz grade,
 section 7.2). A spare flop or clock gate taken into use is clocked from a
 nearby leaf net of its clock with fewer than 8 sinks. Some groups lie about
 150 um from such a leaf, and the added wire moves the leaf's other sinks,
@@ -916,36 +917,37 @@ report.
 -------------------------------
 
 The grade's figures are compared below with those of release 1.2, from run
-signoff-1.2 and run signoff-2.0.
+signoff-1.2 and run signoff-2.1.
 
 ==============================================  ==========================  ============================
-Figure                                          Release 1.2 (signoff-1.2)   135 MHz grade (signoff-2.0)
+Figure                                          Release 1.2 (signoff-1.2)   135 MHz grade (signoff-2.1)
 ==============================================  ==========================  ============================
 Clock period, func, slow                        8.51 ns                     7.40 ns
-Setup slack, func, slow                         +0.771 ns                   +0.384 ns
-Setup slack, shift (rst_n bound), slow          +1.012 ns                   +1.297 ns
-Hold slack, func / shift, fast                  +0.121 / +0.121 ns          +0.124 / +0.137 ns
-Power, workload, typical                        31.464 mW (sign-off)        36.39 mW (estimate)
-Clock tree's share of it                        3.303 mW                    3.84 mW
-Clock-tree cells                                573                         567
-clk mean insertion delay, slow, derated         1.852 ns                    1.825 ns
-clk skew, slow / fast                           0.142 / 0.076 ns            0.196 / 0.092 ns
-Placed cells                                    33,476                      34,927, and 34,027 without
+Register clock, timed                           17.02 ns                    14.80 ns
+Setup slack, func, slow                         +0.771 ns                   +0.536 ns
+Setup slack, shift (rst_n bound), slow          +1.012 ns                   +1.027 ns
+Hold slack, func / shift, fast                  +0.121 / +0.121 ns          +0.129 / +0.129 ns
+Power, workload, typical (sign-off)             31.464 mW                   36.644 mW
+Clock tree's share of it                        3.303 mW                    3.837 mW
+Clock-tree cells                                573                         585
+clk mean insertion delay, slow, derated         1.852 ns                    1.761 ns
+clk skew, slow / fast                           0.142 / 0.076 ns            0.172 / 0.084 ns
+Placed cells                                    33,476                      34,705, and 33,805 without
                                                                             the 900 spare cells and ties
-Synthesized cells                               27,581 (release 1.1's       27,526
+Synthesized cells                               27,581 (release 1.1's       27,542
                                                 synthesis with the patch
                                                 logic)
 Registers                                       2,861                       2,861, and 100 spare flops
-Utilization                                     56.92%                      57.9% with spare cells,
-                                                                            57.3% without
-Wire                                            2,283,665 um                2,278,398 um
+Utilization                                     56.92%                      57.8% with spare cells,
+                                                                            57.2% without
+Wire                                            2,283,665 um                2,277,987 um
 Crossings found by sign-off                     615                         615
-Trunk coupling to signal nets, slow             60.65 fF                    1.21 fF
-(``make trunk-coupling``)
 ==============================================  ==========================  ============================
 
-The shift-mode slack rose although the bound fell by 1.11 ns, because the
+The shift-mode slack holds although the bound fell by 1.11 ns, because the
 reset trees replace the chains of buffers that repair had built. The trunk
-coupling counts only the coupling capacitors that sign-off's extraction
-keeps, since it grounds every one under 0.1 fF (the 135 MHz grade, section
-4.1).
+coupling to signal nets at slow (``make trunk-coupling`` on sign-off's
+parasitics) is 2.28 fF on the grade's 134 trunk nets, against 60.65 fF on
+release 1.2's 103. It counts only the coupling capacitors that sign-off's
+extraction keeps, since it grounds every one under 0.1 fF (the 135 MHz
+grade, section 4.1).

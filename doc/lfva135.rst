@@ -570,8 +570,10 @@ The grade's targets are listed below. Measured figures go to the run records.
 ===============================  ===============================================================
 Target                           Value
 ===============================  ===============================================================
+Sign-off                         SIGNOFF PASS, with power and ir judged by sign-off
 Setup                            not negative at slow in func (7.40 ns) and shift, with 0.25 ns
                                  uncertainty and 5% on-chip variation
+Register clock                   timed in func at the bench's rate, at most 14.807 ns (14.80 ns)
 Hold                             positive at fast, func and shift
 Ports and crossings              the budgets and bounds of section 1.2
 Slew, capacitance, fanout        within the limits, fanout at most 8 on every net
@@ -590,7 +592,8 @@ SRAM clock lead                  0.7 to 0.9 ns at slow on each macro's mean, hol
 Power, workload, typical         at most 37.0 mW, the grade's limit, and at most 3.9 mW in the
                                  clock tree, by sign-off's power item (release 1.2's 31.46 and
                                  3.30 mW scale to 36.2 and 3.8 mW)
-Clock tree                       at most 600 cells
+Clock tree                       at most 600 cells, by the project's own check
+Static IR drop                   at most 3% a rail, by sign-off's ir item
 Scan                             full scan, chains of one clock each, spare flops outside them
 Die and pins                     2,483,473 um2, outline and pins of release 1.2
 Spare cells                      1 to 3% of the logic cells, no site beyond 220 um of a group

@@ -151,4 +151,7 @@ off. A copy of the configuration with a third mode (the func constraints
 with the register clock at 14.81 ns) named as the power item's mode (run
 pmode) failed sign-off's sdc check in five items, since the locked limits
 give that mode no clocks or ports, so the power item stays open with a
-'tool:' reason and the project's estimate stands in.
+'tool:' reason and the project's estimate stands in. Release 2.1 found that reason wrong:
+the power item runs the other clocks no faster than the SDC's, so the
+grade's SDC now times the register clock at the bench's rate
+(``lfva135-rebuild.rst``).
