@@ -35,6 +35,7 @@ signoff-1.2    eco1    +0.817     0.000     +0.129     0         0        2,397,
 g135-trials    final   +0.390     0.000     +0.133     0         0        2,397,231
 signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,231
 g135-rebuild   final   +0.392     0.000     +0.143     0         0        2,397,231
+signoff-2.1    final   +0.392     0.000     +0.143     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -81,7 +82,11 @@ the testbench's rate, so that sign-off's power item judges it.
 g135-rebuild holds the rebuild's trials of the clock tree, the SRAM lead
 and the late clock gates, the row giving trial L3, whose layout the grade
 keeps (``lfva135-rebuild.rst``); run record-2.1 signed that layout off once
-with ``--record``.
+with ``--record``. signoff-2.1 is ``make signoff`` from a fresh clone of the
+release commit 5244586, which built release 1.1, ECO 1 and the grade and
+signed off each in turn, with the same three final DEFs as runs
+signoff-2.0 (release 1.1, ECO 1) and record-2.1 (the grade)
+(``signoff-2.1.rst``).
 
 2 Cells
 =======
