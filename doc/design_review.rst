@@ -360,7 +360,7 @@ G21   Rebuilt with the data paths in view, the      serious   The tree is built 
       2's macros on a wire of 0.51 ns slew.
 G22   Release 2.0 missed clk skew at slow (0.196    minor     Late gates fed from an earlier tap through    make g135-check-clocks on
       against 0.184 ns), with lane 2's settings,              one or two buffers of their own               sign-off's parasitics (runs
-      capture and fill gates' registers latest.               (flow/late_gates.tcl, at 0.05 ns over the     record-2.1 and signoff-2.1)
+      capture and fill gates' registers latest.               (flow/late_gates.tcl, at 0.05 ns over the     record-2.1, signoff-2.1b)
       Earlier changes had moved the builder's                 mean; 135 MHz grade, section 4): 0.172 ns
       settings, not the tree at that cause.                   at slow against 0.189 ns without. Gates
                                                               placed among their registers made skew

@@ -653,14 +653,12 @@ slow corner and a register clock timed at 14.80 ns, for panels that need
 more than 117.5 Mpixel/s. It is built afresh from release 1.2's RTL, from
 synthesis to GDS, so the chip can take either part in the same place (the
 135 MHz grade, sections 1 and 2). It supersedes release 2.0, whose register
-clock was timed at 17.02 ns. Sign-off's figures in this section come from
-run signoff-2.1, ``make signoff`` from a fresh clone of the release commit
-with an empty build folder, which built release 1.1, ECO 1 and the grade and
-signed off each in turn, the grade with ``signoff/lfva_135.toml``. The
-figures of the project's own checks and of ``make g135-reports`` come from
-the same final DEF in the development build folder, on the parasitics of
-run record-2.1, since run signoff-2.1's grade steps had not ended when
-these notes were written.
+clock was timed at 17.02 ns. The figures in this section come from run
+signoff-2.1b, ``make signoff`` from a fresh clone of the release commit
+with an empty build folder, which built release 1.1, ECO 1 and the grade,
+signed off each in turn, the grade with ``signoff/lfva_135.toml``, and ran
+the grade's own checks and ``make g135-reports`` on its final layout and
+sign-off's parasitics.
 
 9.1 What differs from the 117.5 MHz block
 -----------------------------------------
@@ -919,11 +917,11 @@ report.
 -------------------------------
 
 The grade's figures are compared below with those of release 1.2, from run
-signoff-1.2 and from run signoff-2.1 with the project's checks on its final
-layout.
+signoff-1.2 and from run signoff-2.1b with the project's checks on its
+final layout.
 
 ==============================================  ==========================  ============================
-Figure                                          Release 1.2 (signoff-1.2)   135 MHz grade (signoff-2.1)
+Figure                                          Release 1.2 (signoff-1.2)   135 MHz grade (signoff-2.1b)
 ==============================================  ==========================  ============================
 Clock period, func, slow                        8.51 ns                     7.40 ns
 Register clock, timed                           17.02 ns                    14.80 ns

@@ -36,6 +36,7 @@ g135-trials    final   +0.390     0.000     +0.133     0         0        2,397,
 signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,231
 g135-rebuild   final   +0.392     0.000     +0.143     0         0        2,397,231
 signoff-2.1    final   +0.392     0.000     +0.143     0         0        2,397,231
+signoff-2.1b   final   +0.392     0.000     +0.143     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -85,8 +86,10 @@ keeps (``lfva135-rebuild.rst``); run record-2.1 signed that layout off once
 with ``--record``. signoff-2.1 is ``make signoff`` from a fresh clone of the
 release commit 5244586, which built release 1.1, ECO 1 and the grade and
 signed off each in turn, with the same three final DEFs as runs
-signoff-2.0 (release 1.1, ECO 1) and record-2.1 (the grade)
-(``signoff-2.1.rst``).
+signoff-2.0 (release 1.1, ECO 1) and record-2.1 (the grade); it was
+stopped during the grade's own steps. signoff-2.1b is the same make signoff
+in another fresh clone of 5244586, run in full: the same final DEFs and
+verdicts, and every step of the grade passed (``signoff-2.1.rst``).
 
 2 Cells
 =======

@@ -2,12 +2,12 @@
 .. signoff-2.1.rst  Sign-off of the 135 MHz grade, release 2.1
 .. ======================================================================
 
-===========
-signoff-2.1
-===========
+============================
+signoff-2.1 and signoff-2.1b
+============================
 
-1 Run
-=====
+1 Runs
+======
 
 Run signoff-2.1 is ``make signoff`` in a fresh clone of commit 5244586, the
 release commit, with an empty build folder and no other input (``JOBS=12``
@@ -15,12 +15,26 @@ for the sign-off command, eight threads for the layout flow). It built
 release 1.1 from synthesis to GDS, ECO 1 on that database and the grade from
 the patched copy's RTL in ``build/lfva135``, and then signed off each in
 turn, each followed by its own checks, final equivalence, reports and
-summary. It started at 22:11 UTC, and its sign-off runs ended at 22:45 (release 1.1), 23:46 (ECO 1) and 01:15 (the grade), 184 minutes after its start. The grade's own steps were still running when this record was written, 20 minutes later (section 6).
+summary. It started at 22:11 UTC, and its sign-off runs ended at 22:45
+(release 1.1), 23:46 (ECO 1) and 01:15 (the grade), 184 minutes after its
+start. It was stopped while the grade's own steps were running, in
+their latency check, so run signoff-2.1 gives no result for them.
 
-Release 1.1's and ECO 1's final DEFs came out identical byte for byte to
-those of runs signoff-1.2 and signoff-2.0 (md5 44e71b4c... and
+Run signoff-2.1b is the same ``make signoff`` in another fresh clone of
+commit 5244586 with an empty build folder, run in full. It started at
+01:30 UTC and ended at 05:06, 216 minutes later; its sign-off runs ended
+at 01:59 (release 1.1), 02:54 (ECO 1) and 04:22 (the grade), and the
+grade's own steps (g135-checks, g135-equivalence-final, g135-reports,
+g135-summary) took the last 44 minutes. It wrote the same three final
+DEFs and the same three verdicts as run signoff-2.1, and every step of the
+grade passed (section 6). Its exit status is 2, from ECO 1's arrival check
+alone, as in runs signoff-1.2, signoff-2.0 and signoff-2.1.
+
+In both runs release 1.1's and ECO 1's final DEFs came out identical byte
+for byte to those of runs signoff-1.2 and signoff-2.0 (md5 44e71b4c... and
 4ee309c4...), and the grade's to that of run record-2.1 (md5 1a412a21...).
-Release 1.1 and ECO 1 were signed off as in those runs.
+Release 1.1 and ECO 1 were signed off as in those runs. The verdicts of
+both runs are:
 
 .. code-block:: text
 
@@ -28,13 +42,15 @@ Release 1.1 and ECO 1 were signed off as in those runs.
    SIGNOFF PASS lfva_eco1: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS lfva_135: 32 passed; not applicable: rebuilt, levels
 
-Release 1.1's steps all passed. Of ECO 1's steps, eco1-checks failed on its
-arrival check alone, which measures release 1.2's listed miss, as in runs
-signoff-1.2 and signoff-2.0; the ECO's other checks and steps passed.
+In both runs release 1.1's steps all passed. Of ECO 1's steps, eco1-checks
+failed on its arrival check alone, which measures release 1.2's listed
+miss, as in runs signoff-1.2 and signoff-2.0; the ECO's other checks and
+steps passed.
 
-The grade's sign-off report is given below. Its items and figures are
-those of run record-2.1 on the same layout, the record item now compared
-with runs/signoff.csv.
+The grade's sign-off report of run signoff-2.1 is given below. Its items
+and figures are those of run record-2.1 on the same layout, the record
+item now compared with runs/signoff.csv; run signoff-2.1b's report has the
+same items passed, with other run times (drc 1,409 s, faults 1,789 s).
 
 .. code-block:: text
 
@@ -241,25 +257,42 @@ gave 27,542 cells (27,532), and sign-off counts 26,939 logic cells.
 ========
 
 Release 1.1's steps (checks, final equivalence, formal, reports, summary)
-passed in run signoff-2.1, and ECO 1's passed but for the arrival check
-(section 1). The grade's steps (g135-checks, g135-equivalence-final,
-g135-reports, g135-summary) were still running when this record was
-written, and none of their results is taken from run signoff-2.1.
+passed in runs signoff-2.1 and signoff-2.1b, and ECO 1's passed but for the
+arrival check (section 1). In run signoff-2.1b every step of the grade
+passed, as its log gives them:
 
-The same steps ran on the same final DEF (md5 1a412a21...) and on sign-off's
-parasitics of run record-2.1 in the development build folder, and every own
-check of the grade passed there: floorplan and scan, clocks, SRAM lead,
-capture distance, TopMetal2, lane-stage slack, clones, latency with fill off
-and on (9 cycles on both), scan shift, four-state, spare cells, tree cells
-(585) and the power estimate (36.309 mW). The final-netlist equivalence was
-EQUIVALENT, and the register-domain paths, the clock tree report, the IR
-estimate, the hand-off views with their read-back (the LEF against the
+.. code-block:: text
+
+   === g135-checks passed
+   === g135-equivalence-final passed
+   === g135-reports passed
+   === g135-summary passed
+   build/checks/signoff.log:SIGNOFF PASS lfva: 31 passed; not applicable: frozen, rebuilt, levels
+   build/checks/eco1/signoff.log:SIGNOFF PASS lfva_eco1: 32 passed; not applicable: rebuilt, levels
+   build/checks/lfva_135/signoff.log:SIGNOFF PASS lfva_135: 32 passed; not applicable: rebuilt, levels
+
+g135-checks ran every own check of the grade on sign-off's parasitics:
+floorplan and scan, clocks (clk skew 0.172 ns at slow and 0.084 ns at
+fast, derated, against 0.184 and 0.110 ns; mean arrival 1.761 ns at slow),
+SRAM lead (worst hold into the macros +0.143 ns
+at fast), capture distance, TopMetal2, lane-stage slack, clones, latency
+with fill off and on (9 cycles on the RTL and the routed netlist, both),
+scan shift, four-state, spare cells (650, 2.02%), tree cells (585 against
+600) and the power estimate (36.309 mW, clock network 3.837 mW). The
+final-netlist equivalence was EQUIVALENT. g135-reports wrote the
+register-domain paths (the figures of section 2), the clock tree report,
+the IR estimate (1.54 mV with straps at both ends, 3.64 mV with one
+strap), the hand-off views with their read-back (the LEF against the
 layout without differences, the Liberty views within 0.15 ns of the block
-once the tree latency is taken off) and the capture-mode timing (crossings,
-slack, constrained, clocks and exceptions) were written and passed. The
-summary step there failed for want of make signoff's logs, which only a
-make signoff run writes. The figures of sections 2 to 5 come from those
-steps and from run record-2.1.
+once the tree latency is taken off) and the capture-mode timing
+(crossings, slack, constrained, clocks and exceptions passed; setup
++0.536 ns, hold +0.129 ns). g135-summary collected the three verdicts.
+
+These steps had run once before on the same final DEF (md5 1a412a21...)
+and run record-2.1's parasitics in the development build folder, and gave
+the same figures there; the summary step there failed for want of make
+signoff's logs. The figures of sections 2 to 5 are those of run
+signoff-2.1b.
 
 7 Open
 ======
