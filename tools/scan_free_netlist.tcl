@@ -30,4 +30,19 @@ if {[info exists ::env(STRIP_PREFIX)] && $::env(STRIP_PREFIX) ne ""} {
     }
 }
 
+# A metal-only ECO holds a new register in a spare flop, which keeps its
+# place and name in the layout. This copy gives it the register's name.
+if {[info exists ::env(RENAME_INSTS)] && $::env(RENAME_INSTS) ne ""} {
+    foreach {old new} $::env(RENAME_INSTS) {
+        set inst [$block findInst $old]
+        if {$inst eq "NULL"} {
+            error "scan_free_netlist.tcl: no instance $old to rename"
+        }
+        if {[$block findInst $new] ne "NULL"} {
+            error "scan_free_netlist.tcl: $new exists already"
+        }
+        $inst rename $new
+    }
+}
+
 write_verilog $::env(NETLIST)

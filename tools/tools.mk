@@ -53,7 +53,7 @@ define equivalence_job
 	cp -r $(LFVA_BUILD)/synth/stages $(3)/inputs/stages
 	$(if $(EXTRA_STAGES),cp -r $(EXTRA_STAGES) $(3)/inputs/stages_extra)
 	cp $(SLOW_LIB_FILES) $(3)/inputs/
-	PLACED_ODB=$(2) NETLIST=$(3)/inputs/$(1).v STRIP_PREFIX=$(STRIP_PREFIX) \
+	PLACED_ODB=$(2) NETLIST=$(3)/inputs/$(1).v STRIP_PREFIX=$(STRIP_PREFIX) RENAME_INSTS='$(RENAME_INSTS)' \
 	    $(LAYOUT) $(TOOLS_DIR)/scan_free_netlist.tcl > $(3)/netlist.log
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	    -G TAPS=$(word 2,$(VERILOG_TOP_PARAMS)) --remove-port scan_out \
