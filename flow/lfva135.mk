@@ -32,14 +32,16 @@ $(addprefix g135-,$(G135_STAGES)): g135-%: eco1-source
 # The checks of release 1.1 on the grade's files and settings, with the
 # spare cells read apart, the latency with fill on, the spare cells' own
 # check and the workload power, which sign-off gives no figure of for the
-# grade (signoff/pending), and the cell count of the clock trees.
+# grade (signoff/pending), and the cell count of the clock trees. The
+# released grade uses no spare cell, and SPARES_USED is passed on so that
+# a list given on the command line reaches the checks.
 G135_CHECK_VARS = DEF=build/lfva135/lfva/final/lfva.def SYNTH_DEF=build/lfva135/lfva/synth/lfva.def \
                   ODB=build/lfva135/lfva/final/lfva.odb GDS=build/lfva135/lfva/final/lfva.gds \
                   NETLIST=build/lfva135/lfva/final/lfva.v SPEF_DIR=build/signoff/lfva_135/parasitics \
                   SDC=constraints/lfva_135_func.sdc FLOW_CONFIG=flow/config_135.mk \
                   DESIGN_JSON=signoff/lfva_135.design.json CLONES=build/eco1/src/rtl/clones.txt \
                   XSTATE_BENCH=build/eco1/src/tb/lfva_xstate_tb.sv CHECK_DIR=build/checks/lfva_135 \
-                  SPARE_PREFIX=$(G135_SPARE_PREFIX) LEAD_RANGE="0.7 0.9"
+                  SPARE_PREFIX=$(G135_SPARE_PREFIX) SPARES_USED=$(SPARES_USED) LEAD_RANGE="0.7 0.9"
 G135_SPARE_PREFIX = spare_
 
 G135_CHECKS = $(addprefix g135-,$(CHECKS)) g135-check-latency-fill g135-check-spares g135-check-tree-cells \

@@ -28,6 +28,11 @@ THREADS     ?= 4
 # floorplan and scan checks list them apart; empty, every cell is logic.
 SPARE_PREFIX ?=
 
+# A metal-only ECO lists the spare cells it connects in SPARES_USED, one
+# instance a line followed by its function. The floorplan, scan and spare
+# checks then count those cells as logic. Empty, no spare cell is used.
+SPARES_USED ?=
+
 OPENROAD    ?= openroad
 PYTHON      ?= python3
 KLAYOUT_PY  ?= $(or $(PYTHON_EXE),python3)
@@ -43,7 +48,7 @@ LAYOUT_ENV    = DEF=$(DEF) ODB=$(ODB) SDC=$(SDC) SPEF_DIR=$(SPEF_DIR) \
 
 check-floorplan:
 	DEF=$(DEF) SYNTH_DEF=$(SYNTH_DEF) FLOW_CONFIG=$(FLOW_CONFIG) SCAN_STAGE=$(SCAN_STAGE) \
-	  SPARE_PREFIX=$(SPARE_PREFIX) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
+	  SPARE_PREFIX=$(SPARE_PREFIX) SPARES_USED=$(SPARES_USED) $(OPENROAD_RUN) $(CHECK_SCRIPTS)/floorplan_check.tcl
 
 check-topmetal2:
 	$(KLAYOUT_PY) $(CHECK_SCRIPTS)/topmetal2_check.py --gds $(GDS)
@@ -69,9 +74,13 @@ check-capture:
 CLOCK_REFERENCE  ?= build/checks
 ARRIVAL_LIMIT_PS ?= 10
 
+# The sinks of one clock leaf net of the layout (DEF) can be left out of
+# the limit and listed apart, as where an ECO adds a flop to that leaf.
+ARRIVAL_EXCLUDE_NET ?=
+
 check-arrival:
 	CLOCK_REFERENCE=$(CLOCK_REFERENCE) CHECK_DIR=$(CHECK_DIR) ARRIVAL_LIMIT_PS=$(ARRIVAL_LIMIT_PS) \
-	  $(PYTHON) $(CHECK_SCRIPTS)/arrival_change.py
+	  ARRIVAL_EXCLUDE_NET='$(ARRIVAL_EXCLUDE_NET)' DEF=$(DEF) $(PYTHON) $(CHECK_SCRIPTS)/arrival_change.py
 
 # The arrival check passes on a layout against itself and fails once its
 # arrivals are moved by twice the limit.
@@ -107,7 +116,7 @@ check-latency:
 
 check-scan:
 	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) THREADS=$(THREADS) SPARE_PREFIX=$(SPARE_PREFIX) \
-	  $(PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py
+	  SPARES_USED=$(SPARES_USED) $(PYTHON) $(CHECK_SCRIPTS)/scan_shift_sim.py
 
 check-xstate:
 	NETLIST=$(NETLIST) CHECK_DIR=$(CHECK_DIR) bash tools/xstate_sim.sh
@@ -133,8 +142,8 @@ checks: $(CHECKS)
 SPARE_LEFS ?= $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 check-spares:
-	DEF=$(DEF) SPARE_PREFIX=$(SPARE_PREFIX) LEFS="$(SPARE_LEFS)" MACRO_HALO=$(LFVA_MACRO_HALO) \
-	  $(PYTHON) $(CHECK_SCRIPTS)/spare_check.py
+	DEF=$(DEF) SPARE_PREFIX=$(SPARE_PREFIX) SPARES_USED=$(SPARES_USED) LEFS="$(SPARE_LEFS)" \
+	  MACRO_HALO=$(LFVA_MACRO_HALO) $(PYTHON) $(CHECK_SCRIPTS)/spare_check.py
 
 .PHONY: check-spares
 

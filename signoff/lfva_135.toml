@@ -234,9 +234,11 @@ command = "make g135-check-power"
 says    = "is above 37.0 mW"
 needs   = ["build/lfva135/lfva/final/lfva.v", "build/lfva135/lfva/final/lfva.def"]
 
+# The load on the macro's clock net is timed on the layout, so that A_CLK
+# comes late enough whatever buffer drives it.
 [[fault]]
 name    = "sram_lead_late_macro"
-build   = 'echo "set_load 0.1 [get_nets sram_clock_u_lane1_u_sram_hi]" >> constraints/lfva_135_func.sdc'
+build   = 'DEF=build/lfva135/lfva/final/lfva.def SDC=constraints/lfva_135_func.sdc SPEF_DIR=build/signoff/lfva_135/parasitics FLOW_CONFIG=flow/config_135.mk CHECK_DIR=build/checks/lfva_135 LEAD_MACRO=u_lane1.u_sram_hi.u_macro LEAD_RANGE="0.7 0.9" openroad -exit -no_init -no_splash signoff/scripts/lead_fault_load.tcl'
 command = "make g135-check-sram-lead"
 says    = "is outside 0.70 to 0.90 ns"
 needs   = ["build/lfva135/lfva/final/lfva.def"]

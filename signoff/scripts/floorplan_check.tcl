@@ -34,6 +34,44 @@ proc is_spare {inst} {
   return [expr {$::spare_prefix ne "" && [string match "$::spare_prefix*" [$inst getName]]}]
 }
 
+proc is_used {inst} {
+  return [dict exists $::used [$inst getName]]
+}
+
+# Used spare cells of an ECO's list, by name, with their function
+proc read_used {path} {
+  if {$::spare_prefix eq ""} {
+    fail_now "SPARES_USED is given without SPARE_PREFIX"
+  }
+  if {![file isfile $path]} {
+    fail_now "no list of used spares at $path"
+  }
+  if {[catch {open $path} file]} {
+    fail_now "can't read the list of used spares $path: $file"
+  }
+  set used [dict create]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set text [lindex [split $line #] 0]
+    if {![regexp {^\s*(\S+)(?:\s+(.*\S))?\s*$} $text -> name function]} {
+      continue
+    }
+    if {![string match "$::spare_prefix*" $name]} {
+      fail_now "$path:$number: $name does not start with the spare prefix '$::spare_prefix'"
+    }
+    if {$function eq ""} {
+      fail_now "$path:$number: $name is given no function"
+    }
+    if {[dict exists $used $name]} {
+      fail_now "$path:$number: $name is listed twice"
+    }
+    dict set used $name $function
+  }
+  close $file
+  return $used
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / $::dbu_per_um}]
 }
@@ -47,8 +85,11 @@ set synth_def  [env_or SYNTH_DEF build/lfva/synth/lfva.def]
 set scan_stage [env_or SCAN_STAGE stitched]
 
 # Spare cells, named by a prefix, are counted apart and kept off the scan
-# chains. Without a prefix every cell counts as logic.
+# chains. Without a prefix every cell counts as logic. The flops of an
+# ECO's list of used spares (SPARES_USED) belong on the chains.
 set spare_prefix [env_or SPARE_PREFIX ""]
+set spares_used  [env_or SPARES_USED ""]
+set used [dict create]
 
 title "Inputs"
 if {$def_file eq ""} {
@@ -68,6 +109,10 @@ puts "  scan stage   $scan_stage"
 if {$spare_prefix ne ""} {
   puts "  spare prefix $spare_prefix"
 }
+if {$spares_used ne ""} {
+  set used [read_used $spares_used]
+  puts "  used spares  $spares_used ([dict size $used] cells)"
+}
 foreach lef $lef_files {
   puts "  LEF          $lef"
   read_lef $lef
@@ -83,6 +128,16 @@ if {$block eq "NULL"} {
 set dbu_per_um [$block getDefUnits]
 set die  [$block getDieArea]
 set core [$block getCoreArea]
+
+set strangers {}
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend strangers $name
+  }
+}
+if {[llength $strangers] > 0} {
+  fail_now "listed spares not in the DEF: [lrange $strangers 0 4]"
+}
 
 # ----------------------------------------------------------------------
 # Flow settings
@@ -771,12 +826,16 @@ proc first_stage {inst} {
 set all_flops {}
 set plain_flops {}
 set spare_flops {}
+set used_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[is_flop $master] && [is_spare $inst]} {
+  if {[is_flop $master] && [is_spare $inst] && ![is_used $inst]} {
     lappend spare_flops $inst
   } elseif {[is_flop $master]} {
     lappend all_flops $inst
+    if {[is_spare $inst]} {
+      lappend used_flops $inst
+    }
     if {![is_scan_flop $master]} {
       lappend plain_flops [$inst getName]
     }
@@ -785,6 +844,9 @@ foreach inst $cells {
 puts [format "  %-22s %6d" "flip-flops" [llength $all_flops]]
 if {$spare_prefix ne ""} {
   puts [format "  %-22s %6d" "spare flip-flops" [llength $spare_flops]]
+}
+if {$spares_used ne ""} {
+  puts [format "  %-22s %6d" "used spare flip-flops" [llength $used_flops]]
 }
 item full_scan [expr {[llength $all_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $plain_flops] flops without scan [lrange $plain_flops 0 4]"
@@ -891,8 +953,25 @@ if {$spare_prefix ne ""} {
       lappend stitched_spares [$inst getName]
     }
   }
-  item spare_flops [expr {[llength $stitched_spares] == 0}] \
-    "[llength $stitched_spares] of [llength $spare_flops] spare flops on a chain [lrange $stitched_spares 0 2]"
+  if {$spares_used eq ""} {
+    item spare_flops [expr {[llength $stitched_spares] == 0}] \
+      "[llength $stitched_spares] of [llength $spare_flops] spare flops on a chain [lrange $stitched_spares 0 2]"
+  } else {
+    item spare_flops [expr {[llength $stitched_spares] == 0}] \
+      "[llength $stitched_spares] of [llength $spare_flops] free spare flops on a chain [lrange $stitched_spares 0 2]"
+
+    set off_chain {}
+    foreach inst $used_flops {
+      if {![dict exists $chained [$inst getName]]} {
+        lappend off_chain [$inst getName]
+      }
+    }
+    set spare_total [expr {[llength $spare_flops] + [llength $used_flops]}]
+    set unchained [expr {[llength $spare_flops] - [llength $stitched_spares] + [llength $off_chain]}]
+    item used_spare_flops [expr {[llength $off_chain] == 0 && $unchained == $spare_total - [llength $used_flops]}] \
+      "[expr {[llength $used_flops] - [llength $off_chain]}] of [llength $used_flops] used spare flops on a chain,\
+       $unchained spare flops on no chain, wanted $spare_total less [llength $used_flops] [lrange $off_chain 0 2]"
+  }
 }
 
 # ----------------------------------------------------------------------

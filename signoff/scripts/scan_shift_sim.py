@@ -12,6 +12,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_sim  # noqa: E402
+import spare_check  # noqa: E402
 
 CHECK = "scan_shift_sim"
 CHAINS = 8
@@ -59,6 +60,33 @@ def scan_instances(text):
     return names
 
 
+# Pins and nets of the instances whose names start with a prefix
+def prefixed_instances(text, prefix):
+    instances = {}
+    for name, pins in re.findall(r"^\s*\w+\s+(\\?" + re.escape(prefix) + r"\S*)\s*\(([^;]*)\);", text, re.M):
+        instances[name.lstrip("\\")] = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins)}
+    return instances
+
+
+# A used flop must take its inputs off the ties of the spare groups, and a
+# free one must keep every input on them.
+def used_flop_problems(text, prefix, used, flops):
+    instances = prefixed_instances(text, prefix)
+    unknown = [name for name in used if name not in instances]
+    if unknown:
+        raise gate_sim.CheckError(f"listed spares not in the netlist: {' '.join(unknown[:5])}")
+    ties = {net for pins in instances.values() for pin, net in pins.items() if pin in ("L_HI", "L_LO")}
+    problems = []
+    for name in flops:
+        inputs = [net for pin, net in instances[name].items() if pin not in ("Q", "Q_N")]
+        tied = bool(inputs) and all(net in ties for net in inputs)
+        if name in used and tied:
+            problems.append(f"{name} is listed as used, but its inputs are still tied")
+        elif name not in used and not tied:
+            problems.append(f"{name} is connected, but not listed as used")
+    return problems
+
+
 def top_ports(text, top):
     match = re.search(rf"^\s*module\s+\\?{top}\b(.*?)^\s*endmodule", text, re.M | re.S)
     if not match:
@@ -94,6 +122,7 @@ def main():
     parser.add_argument("--seed", type=int, default=int(os.environ.get("SEED", "1")))
     parser.add_argument("--work", default=os.path.join(os.environ.get("CHECK_DIR", "build/checks"), "scan"))
     parser.add_argument("--spare-prefix", default=os.environ.get("SPARE_PREFIX", ""))
+    parser.add_argument("--used", default=os.environ.get("SPARES_USED", ""))
     options = parser.parse_args()
 
     gate_sim.title("Inputs")
@@ -110,17 +139,38 @@ def main():
         if chains != CHAINS:
             raise gate_sim.CheckError(f"scan_in has {chains} bits, not {CHAINS}")
         scan_flops = len(re.findall(r"\.SCD\s*\(", text))
-        # Spare flops are on no chain, so they are not expected back.
+
+        # Spare flops are on no chain, so they are not expected back, except
+        # those that an ECO has used.
+        used = {}
+        if options.used:
+            if not options.spare_prefix:
+                raise gate_sim.CheckError("SPARES_USED is given without SPARE_PREFIX")
+            try:
+                used = spare_check.read_used(options.used, options.spare_prefix)
+            except spare_check.CheckError as error:
+                raise gate_sim.CheckError(str(error))
         spare_flops = 0
+        used_flops = []
+        problems = []
         if options.spare_prefix:
-            spare_flops = sum(1 for name in scan_instances(text) if name.startswith(options.spare_prefix))
+            spare_names = [name for name in scan_instances(text) if name.startswith(options.spare_prefix)]
+            used_flops = [name for name in spare_names if name in used]
+            spare_flops = len(spare_names) - len(used_flops)
             scan_flops -= spare_flops
+            if options.used:
+                problems = used_flop_problems(text, options.spare_prefix, used, spare_names)
         if scan_flops == 0:
             raise gate_sim.CheckError("the netlist has no scan flop (no SCD pin)")
         print(f"  netlist      {options.netlist}")
         print(f"  scan flops   {scan_flops}")
         if options.spare_prefix:
             print(f"  spare flops  {spare_flops} ({options.spare_prefix}*, on no chain)")
+        if options.used:
+            print(f"  used spares  {options.used} ({len(used)} cells)")
+            print(f"  used flops   {len(used_flops)} (expected on a chain)")
+            for problem in problems:
+                print(f"    {problem}")
         print(f"  shift        scan_en = scan_mode = 1, both clocks at {PERIOD_NS:g} ns")
 
         # Every chain is shorter than all the scan flops together, so this
@@ -194,6 +244,9 @@ def main():
     if total != scan_flops and not failed:
         failed = True
         print(f"  {scan_flops - total} scan flops are on no chain")
+    if problems:
+        failed = True
+        print(f"  {len(problems)} spare flops differ from the list of used spares")
     print()
     if failed:
         print(f"{CHECK}: FAIL")

@@ -138,13 +138,56 @@ HALO = re.compile(r"\+\s*HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
-def read_def(path, prefix):
+WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+
+def routed_length(text):
+    """Wire length of a net statement in DEF units, or None where it has no wiring."""
+    tokens = text.replace("(", " ( ").replace(")", " ) ").split()
+    total = 0
+    found = wired = False
+    last = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token == "+":
+            wired = index < len(tokens) and tokens[index] in WIRING
+            found = found or wired
+            last = None
+            index += 2 if wired else 1
+        elif not wired:
+            continue
+        elif token == "NEW":
+            last = None
+            index += 1
+        elif token in ("RECT", "VIRTUAL", "("):
+            if token != "(":
+                index += 1
+            close = tokens.index(")", index)
+            values = tokens[index:close]
+            index = close + 1
+            if token == "RECT":
+                continue
+            if last is None and "*" in values[:2]:
+                raise CheckError(f"a wire starts at '*' in {text[:60]}")
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            # A virtual point moves the path without a wire.
+            if last is not None and token == "(":
+                total += abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+    return total if found else None
+
+
+def read_def(path, prefix, used=()):
     if not os.path.isfile(path):
         raise CheckError(f"no DEF at {path}")
     units = None
     rows = []
     components = {}
     spare_nets = []
+    lengths = {}
     with open(path, errors="replace") as handle:
         for line in handle:
             words = line.split()
@@ -179,13 +222,45 @@ def read_def(path, prefix):
                     parts = head.split()
                     pins = CONNECTION.findall(head)
                     spare_nets.append((parts[1], pins))
+                    if used and any(inst in used for inst, _ in pins):
+                        lengths[parts[1]] = routed_length(text)
     if units is None:
         raise CheckError(f"{path} gives no UNITS DISTANCE MICRONS")
     if not components:
         raise CheckError(f"{path} holds no components")
     if not rows:
         raise CheckError(f"{path} holds no rows")
-    return units, rows, components, spare_nets
+    return units, rows, components, spare_nets, lengths
+
+
+# ----------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------
+
+def read_used(path, prefix):
+    """Spare cells that an ECO connects, with the function of each, from its list."""
+    used = {}
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise CheckError(f"can't read the list of used spares {path}: {error.strerror}")
+    except UnicodeDecodeError:
+        raise CheckError(f"the list of used spares {path} is not text")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split(None, 1)
+        if not words:
+            continue
+        name = words[0]
+        where = f"{path}:{number}"
+        if not prefix or not name.startswith(prefix):
+            raise CheckError(f"{where}: {name} does not start with the spare prefix '{prefix}'")
+        if len(words) < 2:
+            raise CheckError(f"{where}: {name} is given no function")
+        if name in used:
+            raise CheckError(f"{where}: {name} is listed twice")
+        used[name] = " ".join(words[1].split())
+    return used
 
 
 # ----------------------------------------------------------------------
@@ -276,6 +351,7 @@ def main():
     parser.add_argument("--prefix", default=os.environ.get("SPARE_PREFIX", ""))
     parser.add_argument("--lef", action="append", default=os.environ.get("LEFS", "").split())
     parser.add_argument("--halo", type=float, default=float(os.environ.get("MACRO_HALO", "10.0")))
+    parser.add_argument("--used", default=os.environ.get("SPARES_USED", ""))
     options = parser.parse_args()
 
     failures = []
@@ -297,11 +373,21 @@ def main():
         print(f"  prefix       {options.prefix}")
         for path in options.lef:
             print(f"  LEF          {path}")
+        used = {}
+        if options.used:
+            used = read_used(options.used, options.prefix)
+            print(f"  used spares  {options.used} ({len(used)} cells)")
         masters, sites = read_lefs(options.lef)
-        units, rows, components, spare_nets = read_def(options.def_file, options.prefix)
+        units, rows, components, spare_nets, lengths = read_def(options.def_file, options.prefix, used)
         unknown = sorted({data["master"] for data in components.values()} - set(masters))
         if unknown:
             raise CheckError(f"masters not in the LEF files: {' '.join(unknown[:5])}")
+        strangers = [name for name in used if name not in components]
+        if strangers:
+            raise CheckError(f"listed spares not in the DEF: {' '.join(strangers[:5])}")
+        ties = [name for name in used if masters[components[name]["master"]].is_tie()]
+        if ties:
+            raise CheckError(f"listed spares that are tie cells, not spare cells: {' '.join(ties[:5])}")
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"{CHECK}: FAIL: {error}")
         return 1
@@ -348,16 +434,23 @@ def main():
             logic_count += 1
             logic_area += area
 
+    def cell_area_of(names):
+        return sum(masters[components[name]["master"]].width * masters[components[name]["master"]].height
+                   for name in names)
+
     spare_cells = [name for name in spares if not masters[components[name]["master"]].is_tie()]
     spare_ties = len(spares) - len(spare_cells)
-    spare_cell_area = sum(masters[components[name]["master"]].width * masters[components[name]["master"]].height
-                          for name in spare_cells)
+    spare_cell_area = cell_area_of(spare_cells)
+    free_cells = [name for name in spare_cells if name not in used]
 
     title("Cells")
     print(f"  {'logic cells':<26} {logic_count:>8}  {logic_area:>12.1f} um2")
     print(f"  {'tie cells of the logic':<26} {tie_count:>8}")
     print(f"  {'fill, tap and antenna cells':<26} {physical_count:>8}")
     print(f"  {'spare cells':<26} {len(spare_cells):>8}  {spare_cell_area:>12.1f} um2")
+    if options.used:
+        print(f"  {'  used':<26} {len(used):>8}  {cell_area_of(used):>12.1f} um2")
+        print(f"  {'  free':<26} {len(free_cells):>8}  {cell_area_of(free_cells):>12.1f} um2")
     print(f"  {'tie cells of the spares':<26} {spare_ties:>8}")
     print(f"  {'spare groups':<26} {len(groups):>8}")
 
@@ -395,8 +488,9 @@ def main():
     unplaced = [name for name in spares if components[name]["at"] is None]
     item("placed", not unplaced, f"{len(unplaced)} spare cells unplaced {' '.join(unplaced[:3])}")
 
-    # Every input of a spare cell hangs on a tie of its own group, and
-    # every output is open.
+    # Every input of a free spare cell hangs on a tie of its own group, and
+    # every output is open. A used cell takes at least one input off the
+    # ties, drives a load and leaves no input open.
     pin_net = {}
     net_pins = {}
     for net, pins in spare_nets:
@@ -406,19 +500,32 @@ def main():
     loose_inputs = []
     driven_outputs = []
     overloaded = []
+    idle = []
     for name in spare_cells:
         master = masters[components[name]["master"]]
         group = name.rsplit("_", 1)[0]
+        untied = []
+        unconnected = []
         for pin in master.inputs:
             net = pin_net.get((name, pin))
             drivers = [inst for inst, _ in net_pins.get(net, [])
                        if inst in components and inst.rsplit("_", 1)[0] == group
                        and masters[components[inst]["master"]].is_tie()] if net else []
             if not net or len(drivers) != 1:
-                loose_inputs.append(f"{name}/{pin}")
-        for pin in master.outputs:
-            if (name, pin) in pin_net and len(net_pins[pin_net[(name, pin)]]) > 1:
-                driven_outputs.append(f"{name}/{pin}")
+                untied.append(f"{name}/{pin}")
+            if not net:
+                unconnected.append(pin)
+        driving = [f"{name}/{pin}" for pin in master.outputs
+                   if (name, pin) in pin_net and len(net_pins[pin_net[(name, pin)]]) > 1]
+        if name not in used:
+            loose_inputs.extend(untied)
+            driven_outputs.extend(driving)
+        elif not untied:
+            idle.append(f"{name} (inputs still tied)")
+        elif not driving:
+            idle.append(f"{name} (drives nothing)")
+        elif unconnected:
+            idle.append(f"{name} ({' '.join(unconnected)} open)")
     for net, pins in spare_nets:
         ties = [inst for inst, _ in pins if inst in components and masters[components[inst]["master"]].is_tie()]
         if ties and len(pins) - 1 > FANOUT_LIMIT:
@@ -429,6 +536,49 @@ def main():
          f"{len(driven_outputs)} spare outputs connected {' '.join(driven_outputs[:3])}")
     item("tie_fanout", not overloaded,
          f"{len(overloaded)} tie nets over {FANOUT_LIMIT} loads {' '.join(overloaded[:3])}")
+    if options.used:
+        item("used_connected", not idle,
+             f"{len(used) - len(idle)} of {len(used)} listed spares connected {' '.join(idle[:3])}")
+
+    # ------------------------------------------------------------------
+    # Used and free spares
+    # ------------------------------------------------------------------
+
+    if options.used:
+        title("Used spares")
+        print(f"  {'group':<16} {'cell':<5} {'master':<16} {'pin':<8} {'net':<36} {'routed':>10}  function")
+        for name in sorted(used):
+            group, cell = name.rsplit("_", 1)
+            master = masters[components[name]["master"]]
+            lead = f"{group:<16} {cell:<5} {master.name:<16}"
+            function = used[name]
+            for pin in master.inputs + master.outputs:
+                net = pin_net.get((name, pin))
+                if net is None:
+                    net, length = "-", "open"
+                elif lengths.get(net) is None:
+                    length = "unrouted"
+                else:
+                    length = f"{lengths[net] / units:.1f} um"
+                shown = net.replace("\\", "")
+                print(f"  {lead:<39} {pin:<8} {shown:<36} {length:>10}  {function}".rstrip())
+                lead = function = ""
+        print()
+        for group in sorted({name.rsplit("_", 1)[0] for name in used}):
+            members = [name for name in groups[group] if name in spare_cells]
+            taken = sum(1 for name in members if name in used)
+            print(f"  {group:<16} {taken} used, {len(members) - taken} free")
+
+        title("Free spares by region and master")
+        print(f"  {'master':<18} " + " ".join(f"{region:>6}" for region in REGIONS) + f" {'all':>6}")
+        for master_name in CONTENTS:
+            counts = Counter(region_of(name.rsplit("_", 1)[0]) for name in free_cells
+                             if components[name]["master"] == master_name)
+            print(f"  {master_name:<18} " + " ".join(f"{counts[region]:>6}" for region in REGIONS)
+                  + f" {sum(counts.values()):>6}")
+        counts = Counter(region_of(name.rsplit("_", 1)[0]) for name in free_cells)
+        print(f"  {'all':<18} " + " ".join(f"{counts[region]:>6}" for region in REGIONS)
+              + f" {sum(counts.values()):>6}")
 
     # ------------------------------------------------------------------
     # Share and utilization
@@ -439,6 +589,11 @@ def main():
     item("share", logic_count > 0 and SHARE_PCT[0] <= share <= SHARE_PCT[1],
          f"{share:.2f}% ({len(spare_cells)} spare cells, {logic_count} logic cells), "
          f"wanted {SHARE_PCT[0]:g} to {SHARE_PCT[1]:g}%")
+    if options.used:
+        # Used spares count as logic here, as the ECO's function runs on them.
+        free_share = 100.0 * len(free_cells) / (logic_count + len(used)) if logic_count else 0.0
+        print(f"  {'share of free cells':<26} {free_share:>11.2f}%  ({len(free_cells)} free spare cells, "
+              f"{logic_count + len(used)} logic cells with the used spares)")
 
     # The core is the outline of the rows, which the DEF keeps.
     x0 = min(row[1] for row in rows) / units
@@ -465,40 +620,67 @@ def main():
                 left = bottom = right = top = options.halo
             keepouts.append((bx0 - left, by0 - bottom, bx1 + right, by1 + top))
 
-    centres = []
-    spread = (0.0, "")
-    for group, names in sorted(groups.items()):
-        boxes = [box(name) for name in names if components[name]["at"] is not None]
-        if not boxes:
-            continue
-        points = [((a + c) / 2.0, (b + d) / 2.0) for a, b, c, d in boxes]
-        gx = sum(x for x, _ in points) / len(points)
-        gy = sum(y for _, y in points) / len(points)
-        centres.append((group, gx, gy))
-        for x, y in points:
-            if abs(x - gx) + abs(y - gy) > spread[0]:
-                spread = (abs(x - gx) + abs(y - gy), group)
-    if not centres:
-        item("reach", False, "no placed group to measure from")
-    else:
-        segments = row_segments(rows, sites, keepouts, units)
+    def group_centres(members):
+        centres = []
+        spread = (0.0, "")
+        for group, names in sorted(members.items()):
+            boxes = [box(name) for name in names if components[name]["at"] is not None]
+            if not boxes:
+                continue
+            points = [((a + c) / 2.0, (b + d) / 2.0) for a, b, c, d in boxes]
+            gx = sum(x for x, _ in points) / len(points)
+            gy = sum(y for _, y in points) / len(points)
+            centres.append((group, gx, gy))
+            for x, y in points:
+                if abs(x - gx) + abs(y - gy) > spread[0]:
+                    spread = (abs(x - gx) + abs(y - gy), group)
+        return centres, spread
+
+    def farthest_by_region(segments, centres):
         worst = {}
         for group, (distance, x, y) in farthest_sites(segments, centres).items():
             region = region_of(group)
             if region not in worst or distance > worst[region][0]:
                 worst[region] = (distance, x, y, group)
+        return worst
+
+    def region_table(worst):
+        print(f"  {'region':<8} {'farthest':>9}  {'site x':>9} {'site y':>8}  nearest group")
+        for region in sorted(worst):
+            distance, x, y, group = worst[region]
+            print(f"  {region:<8} {distance:>6.1f} um  {x:>9.2f} {y:>8.2f}  {group}")
+
+    centres, spread = group_centres(groups)
+    if not centres:
+        item("reach", False, "no placed group to measure from")
+    else:
+        segments = row_segments(rows, sites, keepouts, units)
+        worst = farthest_by_region(segments, centres)
         total = sum(count for _, _, _, count in segments)
         print(f"  {total} sites in {len(segments)} free runs of {len(rows)} rows, "
               f"{len(keepouts)} macros with their halos left out")
         print(f"  largest spread of a group: {spread[0]:.1f} um from its centre ({spread[1]})")
         print("  farthest site by the region of its nearest group:")
-        print(f"  {'region':<8} {'farthest':>9}  {'site x':>9} {'site y':>8}  nearest group")
-        for region in sorted(worst):
-            distance, x, y, group = worst[region]
-            print(f"  {region:<8} {distance:>6.1f} um  {x:>9.2f} {y:>8.2f}  {group}")
+        region_table(worst)
         distance, x, y, group = max(worst.values())
         item("reach", distance <= REACH_UM,
              f"{distance:.1f} um from the site at {x:.2f} {y:.2f} to {group}, wanted at most {REACH_UM:g} um")
+
+        # The groups' centres move once cells are used, and a group with
+        # none free drops out.
+        if options.used:
+            free_groups = {group: [name for name in names if name not in used] for group, names in groups.items()}
+            free_groups = {group: names for group, names in free_groups.items()
+                           if any(name in free_cells for name in names)}
+            free_centres, free_spread = group_centres(free_groups)
+            print()
+            print(f"  free cells: {len(free_centres)} groups with a free cell, "
+                  f"largest spread {free_spread[0]:.1f} um ({free_spread[1]})")
+            print("  farthest site by the region of its nearest group, free cells only:")
+            free_worst = farthest_by_region(segments, free_centres)
+            region_table(free_worst)
+            distance, x, y, group = max(free_worst.values())
+            print(f"  {'reach of free cells':<22} {distance:.1f} um from the site at {x:.2f} {y:.2f} to {group}")
 
     print()
     if failures:
