@@ -22,6 +22,7 @@ include formal/formal.mk
 include flow/ir.mk
 include eco/eco1.mk
 include flow/lfva135.mk
+include eco/eco2.mk
 
 .PHONY: help cases check-cases function early ci signoff reports summary capture-timing picture clean
 
@@ -33,8 +34,8 @@ help:
 	@echo "synth ... final    layout stages synth, floorplan, place, cts, route, eco, final"
 	@echo "early              constraints and taps on the placed layout"
 	@echo "ci                 what CI runs on every landing"
-	@echo "signoff            a clean build to GDS, the sign-off run, own checks, final equivalence,"
-	@echo "                   proofs and the run record's reports"
+	@echo "signoff            clean builds to GDS, the four sign-off runs in two lanes, own checks,"
+	@echo "                   final equivalence, proofs and the run record's reports"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "handoff-readback   the hand-off views read back against the final layout"
 	@echo "clock-tree-report  clock buffers by level, insertion delay and clock power"
@@ -50,6 +51,10 @@ help:
 	@echo "g135-function      sign-off's lock, design and bench checks of the grade"
 	@echo "g135-reports       clock tree, IR estimate, hand-off read-back and capture timing of the grade"
 	@echo "g135-picture       the grade's layout picture, doc/lfva135_layout.png"
+	@echo "eco2-source        the patched copy of ECO 2 (settings write lock and revision field)"
+	@echo "eco2               ECO 2 in metal alone on the grade's routed database, to the final GDS"
+	@echo "eco2-function      sign-off function checks of ECO 2's patched copy"
+	@echo "eco2-checks        the project's checks on ECO 2's layout"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -91,7 +96,7 @@ early: place
 # ----------------------------------------------------------------------
 
 CI_STEPS = check-cases function formal place equivalence early ci-floorplan eco1-function \
-           g135-function g135-place g135-ci-floorplan g135-equivalence g135-early
+           g135-function g135-place g135-ci-floorplan g135-equivalence g135-early eco2-function
 
 ci:
 	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
@@ -113,13 +118,13 @@ ci-floorplan: place
 
 # The sign-off command's run is followed by the project's own checks,
 # the equivalence of the final netlist, and the figures of the run record.
-# Each step's log is kept in build/checks, and every step runs even when
-# one before it fails. Release 1.1 is signed off first, then ECO 1 on its
-# database, whose checks are kept in build/checks/eco1, then the 135 MHz
-# grade, whose checks are kept in build/checks/lfva_135.
+# Each step's log is kept in build/checks (release 1.1), build/checks/eco1,
+# build/checks/lfva_135 and build/checks/lfva_135_eco2, and every step runs
+# even when one before it fails.
 SIGNOFF_STEPS      = checks equivalence-final formal reports summary
 ECO1_SIGNOFF_STEPS = eco1-checks eco1-equivalence-final eco1-reports eco1-summary
 G135_SIGNOFF_STEPS = g135-checks g135-equivalence-final g135-reports g135-summary
+ECO2_SIGNOFF_STEPS = eco2-checks eco2-equivalence-final eco2-reports eco2-summary
 
 # Figures for the run record and the integration notes, from the final
 # layout and the sign-off run's power and parasitics
@@ -148,33 +153,69 @@ capture-timing: final
 summary:
 	RUN_DIR=build/signoff/lfva CHECK_LOGS=build/checks $(PYTHON) flow/run_summary.py
 
+# Steps that look at the patched copy's stamps, which both lanes share,
+# run one at a time.
+STAMP_LOCK   = build/checks/stamps.lock
+LOCKED_STEPS = eco1-equivalence-final g135-equivalence-final g135-reports
+
 define signoff_steps
 	for step in $(1); do \
-	    name=$${step#eco1-}; log=$(2)/$${name#g135-}.log; \
-	    $(MAKE) --no-print-directory -k $$step 2>&1 | tee $$log; \
+	    name=$${step#eco1-}; name=$${name#g135-}; log=$(2)/$${name#eco2-}.log; \
+	    lock=; case " $(LOCKED_STEPS) " in *" $$step "*) lock="flock $(STAMP_LOCK)";; esac; \
+	    $$lock $(MAKE) --no-print-directory -k $$step 2>&1 | tee $$log; \
 	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
 	    else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
 	done
 endef
 
+# $(1) configuration, $(2) run name, $(3) log folder
+define signoff_run
+	$(SIGNOFF) run $(1) -j $(LANE_JOBS) --out build/signoff/$(2) 2>&1 | tee $(3)/signoff.log; \
+	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) ))
+endef
+
+# The layouts are built one after another at the thread count that their
+# stages' hashes hold. Then two lanes of sign-off runs go side by side at
+# LANE_JOBS threads each. ECO 2's checks compare its clock arrivals with
+# the grade's clock report, so they wait for the grade's checks and for
+# ECO 2's sign-off run, whose end the release lane marks.
+LANE_JOBS  ?= 7
+ECO2_MARK   = build/checks/lfva_135_eco2/signoff.done
+
+.PHONY: signoff-release-lane signoff-grade-lane
+signoff-release-lane:
+	@failed=0; \
+	$(call signoff_run,$(ECO2_CONFIG),lfva_135_eco2,build/checks/lfva_135_eco2); \
+	    echo $$failed > $(ECO2_MARK); \
+	$(call signoff_run,$(CONFIG),lfva,build/checks); \
+	$(call signoff_steps,$(SIGNOFF_STEPS),build/checks); \
+	$(call signoff_run,$(ECO1_CONFIG),lfva_eco1,build/checks/eco1); \
+	$(call signoff_steps,$(ECO1_SIGNOFF_STEPS),build/checks/eco1); \
+	test $$failed -eq 0
+
+signoff-grade-lane:
+	@failed=0; \
+	$(call signoff_run,$(G135_SIGNOFF),lfva_135,build/checks/lfva_135); \
+	$(call signoff_steps,$(G135_SIGNOFF_STEPS),build/checks/lfva_135); \
+	while [ ! -f $(ECO2_MARK) ]; do sleep 30; done; \
+	$(call signoff_steps,$(ECO2_SIGNOFF_STEPS),build/checks/lfva_135_eco2); \
+	test $$failed -eq 0
+
 signoff:
-	rm -rf build/lfva build/eco1 build/lfva135 build/signoff build/checks build/capture build/capture_eco1 \
-	    build/capture_135
+	rm -rf build/lfva build/eco1 build/lfva135 build/eco2 build/signoff build/checks build/capture \
+	    build/capture_eco1 build/capture_135 build/capture_eco2
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco1-source eco1
 	$(MAKE) --no-print-directory g135-final
-	mkdir -p build/checks/eco1 build/checks/lfva_135
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/lfva 2>&1 | tee build/checks/signoff.log; \
-	    failed=$$(( $${PIPESTATUS[0]} != 0 )); \
-	    $(call signoff_steps,$(SIGNOFF_STEPS),build/checks); \
-	    $(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) --out build/signoff/lfva_eco1 2>&1 | tee build/checks/eco1/signoff.log; \
-	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) )); \
-	    $(call signoff_steps,$(ECO1_SIGNOFF_STEPS),build/checks/eco1); \
-	    $(SIGNOFF) run $(G135_SIGNOFF) -j $(JOBS) --out build/signoff/lfva_135 2>&1 | tee build/checks/lfva_135/signoff.log; \
-	    failed=$$(( failed + ($${PIPESTATUS[0]} != 0) )); \
-	    $(call signoff_steps,$(G135_SIGNOFF_STEPS),build/checks/lfva_135); \
-	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log build/checks/lfva_135/signoff.log; \
-	    test $$failed -eq 0
+	$(MAKE) --no-print-directory eco2-source eco2-synth eco2
+	mkdir -p build/checks/eco1 build/checks/lfva_135 build/checks/lfva_135_eco2
+	$(MAKE) --no-print-directory signoff-grade-lane > build/checks/grade_lane.log 2>&1 & grade=$$!; \
+	    $(MAKE) --no-print-directory signoff-release-lane > build/checks/release_lane.log 2>&1; release=$$?; \
+	    wait $$grade; grade=$$?; \
+	    grep -h "^=== " build/checks/release_lane.log build/checks/grade_lane.log; \
+	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log \
+	        build/checks/lfva_135/signoff.log build/checks/lfva_135_eco2/signoff.log; \
+	    test $$release -eq 0 -a $$grade -eq 0
 
 # ----------------------------------------------------------------------
 # Layout picture of the README

@@ -952,3 +952,113 @@ parasitics) is 2.28 fF on the grade's 134 trunk nets, against 60.65 fF on
 release 1.2's 103. It counts only the coupling capacitors that sign-off's
 extraction keeps, since it grounds every one under 0.1 fF (the 135 MHz
 grade, section 4.1).
+
+10 Release 2.2 (ECO 2)
+======================
+
+Release 2.2 is release 2.1, the 135 MHz grade, with ECO 2, a metal-only
+change made by connecting spare cells of release 2.1's layout (section 9.4).
+It adds a write lock on the staged settings, so that software on a display
+can protect its configuration from stray writes, and a revision field that
+tells the parts apart. The function is otherwise that of release 2.1. The
+rules are given in full in the specification, sections 5.4, 6 and 8.3, and
+in the interface description, sections 2.2, 5.3 and 5.6. The change and its
+plan are given in "Adze-LFVA ECO 2: settings write lock and revision field".
+
+10.1 Register change
+--------------------
+
+Release 2.2 adds the three fields below to the register map of release 2.1
+(specification, section 6). Every other field keeps its address, bits and
+behaviour.
+
+===========  =====  ======  ======  =======  ================================================
+Register     Bits   Field   Access  Reset    Function
+===========  =====  ======  ======  =======  ================================================
+CTRL 0x00    1      LOCK    W1S     reads 0  a write of 1 locks the staged registers until
+                                             s_axi_aresetn
+STATUS 0x04  10     LOCKED  R       0        reads LOCK
+INFO 0x14    19:16  REV     R       1        revision of the part, 0 on releases 1.2 and 2.1
+===========  =====  ======  ======  =======  ================================================
+
+LOCK is set by a write to CTRL that returns OKAY with bit 1 set and byte
+lane 0 strobed. A write to CTRL that returns SLVERR, while PENDING is set or
+with COMMIT while STAGED is clear, changes nothing and leaves LOCK as it
+was. While LOCK is set, a write to KX, KY, U0, FILL, TEST or any COEF returns
+SLVERR, changes nothing and does not count for STAGED. Reads, COMMIT and
+STATUS clears act as in release 2.1. INFO reads 0x00010F04 at TAPS = 4,
+where releases 1.2 and 2.1 read 0x00000F04.
+
+Software written for release 2.1 sees one change in its writes. Bit 1 of
+CTRL, which release 2.1 ignored, must be written with 0 unless a lock is
+meant, because a write of 0x3 or 0xFFFFFFFF to CTRL now locks the staged
+registers along with the COMMIT.
+
+10.2 Configure, lock and commit
+-------------------------------
+
+Software configures the block, locks it and commits the locked settings in
+the order below (specification, sections 5.1 and 5.4).
+
+1. After s_axi_aresetn, write KX, KY, U0, FILL, TEST and every COEF (0x40 to
+   0x6C at TAPS = 4), each with all of its implemented byte lanes strobed.
+   Every write returns OKAY, and STATUS.STAGED then reads 1.
+2. Write 0x00000002 to CTRL with byte lane 0 strobed. The write returns OKAY
+   and STATUS.LOCKED reads 1. A SLVERR means that PENDING was set and that
+   LOCK was not set, and the write is repeated once PENDING has fallen.
+3. Write 0x00000001 to CTRL (COMMIT). The write returns OKAY and raises the
+   request, the core copies the locked values at the next qualifying
+   tcon_frame, and PENDING falls after the copy.
+
+Steps 2 and 3 can be one write of 0x00000003. It returns OKAY only while
+PENDING is clear and STAGED is set, and then sets LOCK and raises the request
+at the same edge. A write that returns SLVERR sets neither, so software
+checks the response of the lock write or reads LOCKED back before it relies
+on the lock.
+
+Once LOCK is set, a write to a staged register returns SLVERR whatever its
+byte strobes, keeps the register's value and does not count for STAGED.
+Reads of the staged registers return the locked values. A SLVERR on a staged
+write with PENDING clear and LOCKED set therefore marks a write that the lock
+refused. COMMIT stays available. A core reset (rst_n alone) returns the
+active settings to their defaults and sets STATUS.CORE_RESET, while LOCK,
+STAGED and the staged values stay, so software restores the picture with a
+single COMMIT of the locked values.
+
+No write clears LOCK, and a write of 0 to CTRL bit 1 leaves it set. Only
+s_axi_aresetn unlocks the block. The effect of each reset on the lock is
+given below (specification, section 8.3).
+
+======================  ==========  ==========  ====================================
+Reset                   LOCK        STAGED      Staged values
+======================  ==========  ==========  ====================================
+rst_n alone             stays       stays       stay
+s_axi_aresetn alone     cleared     cleared     stay
+Power-up, both resets   clear       clear       undefined until written
+======================  ==========  ==========  ====================================
+
+To change a setting after the lock, software asserts s_axi_aresetn for its
+minimum length (section 4.1) and runs the sequence again from step 1. Every
+staged register must be written again, because the reset clears STAGED,
+although the staged values themselves survive it.
+
+10.3 Reading REV
+----------------
+
+Software tells which part it runs on from INFO.REV, bits 19:16 of INFO at
+0x14, which every release reads with OKAY. REV is (INFO >> 16) & 0xF, and
+the values at TAPS = 4 are listed below.
+
+=========  ==============================  ==========  ===  =========================
+Release    Part                            INFO        REV  Write lock
+=========  ==============================  ==========  ===  =========================
+1.2        117.5 MHz block                 0x00000F04  0    none
+2.1        135 MHz grade                   0x00000F04  0    none
+2.2        135 MHz grade with ECO 2        0x00010F04  1    CTRL.LOCK, STATUS.LOCKED
+=========  ==============================  ==========  ===  =========================
+
+On a part that reads REV as 0, CTRL bit 1 is ignored and STATUS bit 10 reads
+0, so software that needs the lock reads REV before it locks and reads
+LOCKED back after the lock write. REV does not tell release 1.2 from release
+2.1, which have the same registers and differ to software only in their clock
+rates (section 9).
