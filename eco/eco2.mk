@@ -60,8 +60,11 @@ $(ECO2_STAMPS)/source.done: $(ECO2_STAMPS)/source.hash
 # Synthesis of the patched copy
 # ----------------------------------------------------------------------
 
-# The grade's synthesis of the patched RTL is sign-off's reference for
-# the ECO's netlist, and its stages guide the final equivalence.
+# The patched RTL synthesized afresh with the grade's settings. Its stages
+# guide the final equivalence with the patched RTL. Sign-off's reference
+# netlist is the grade's synthesized netlist with the change made on it
+# (eco2_netlist.tcl, in the layout stage below), since a fresh synthesis
+# of the lanes' arithmetic leaves points that the proof cannot decide.
 $(ECO2_STAMPS)/synth.done: $(ECO2_STAMPS)/source.done
 	$(MAKE) --no-print-directory synth LFVA_BUILD=$(ECO2)/lfva LFVA_CONFIG=$(G135_CONFIG) \
 	    VERILOG_FILES="$(sort $(wildcard $(ECO2_SRC)/rtl/*.v))"
@@ -79,8 +82,8 @@ $(ECO2_STAMPS)/synth.done: $(ECO2_STAMPS)/source.done
 # reported; a net outside the changed list with new wiring fails.
 ECO2_LAYOUT_INPUTS = $(G135_BUILD)/final/lfva.def $(PROJECT)/eco/eco2_map.tcl \
                      $(PROJECT)/eco/eco2_connect.tcl $(PROJECT)/eco/eco2_route.tcl \
-                     $(PROJECT)/eco/eco2_trunk.py $(PROJECT)/eco/eco2_wiring.py \
-                     $(PROJECT)/eco/eco2_check.tcl $(PROJECT)/eco/eco2.mk \
+                     $(PROJECT)/eco/eco2_trunk.py $(PROJECT)/eco/eco2_def.py $(PROJECT)/eco/eco2_wiring.py \
+                     $(PROJECT)/eco/eco2_check.tcl $(PROJECT)/eco/eco2_netlist.tcl $(PROJECT)/eco/eco2.mk \
                      $(G135_CONFIG) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_DIR)/stage_report.tcl \
                      $(TOOLS_DIR)/tools.mk
 
@@ -129,6 +132,12 @@ $(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.hash
 	    --changed $(ECO2)/layout/changed_nets.txt > $(ECO2)/final/wiring.rpt
 	PLACED_DEF=$(ECO2)/final/lfva.def PICTURE_FILE=$(ECO2)/final/lfva.png PICTURE_WIDTH=1200 \
 	    $(PICTURE) $(FLOW_DIR)/picture.tcl > $(ECO2)/final/picture.log
+	rm -rf $(ECO2)/synth
+	mkdir -p $(ECO2)/synth
+	ECO_SYNTH_ODB=$(G135_BUILD)/synth/lfva.odb ECO_MAP=$(PROJECT)/eco/eco2_map.tcl ECO_NETLIST=$(ECO2)/synth/lfva.v \
+	    $(LAYOUT) $(PROJECT)/eco/eco2_netlist.tcl > $(ECO2)/synth/netlist.log 2>&1 \
+	    || { tail -20 $(ECO2)/synth/netlist.log; exit 1; }
+	grep '^eco2_netlist' $(ECO2)/synth/netlist.log
 	touch $@
 
 # ----------------------------------------------------------------------
@@ -221,6 +230,11 @@ eco2-handoff: eco2
 
 eco2-handoff-readback: eco2
 	$(MAKE) --no-print-directory handoff-readback $(ECO2_HANDOFF_VARS)
+
+# make handoff writes ECO 2's views beside those of releases 1.2 and 2.1.
+ifeq ($(LFVA_CONFIG),$(FLOW_DIR)/config.mk)
+handoff: eco2-handoff
+endif
 
 eco2-summary:
 	RUN_DIR=build/signoff/lfva_135_eco2 CHECK_LOGS=build/checks/lfva_135_eco2 $(PYTHON) flow/run_summary.py

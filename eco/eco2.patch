@@ -1,7 +1,8 @@
-diff -ruN base/doc/interface.rst work/doc/interface.rst
---- base/doc/interface.rst	2026-12-27 06:04:46.652156425 +0000
-+++ work/doc/interface.rst	2026-12-27 06:10:06.765876840 +0000
-@@ -124,13 +124,19 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 0d799b3..055df17 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -124,13 +124,19 @@ rst_n alone       The active settings return to their defaults (2.5), so fill is
                    off. Counters, writer and pipeline are cleared and every word
                    is unwritten.
                    The writer discards beats until one with tile_sof.
@@ -26,7 +27,7 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  After a core reset the first tcon_frame starts the first frame. Lines and
  pixels strobed before it are ignored and set STATUS.STROBE (4.2).
  
-@@ -337,13 +343,12 @@
+@@ -337,13 +343,12 @@ The registers are 32 bits wide. Bits not listed read as zero (6).
  ===============  ===========  ======  ========  ================================================
  Address          Name         Access  Reset     Function
  ===============  ===========  ======  ========  ================================================
@@ -43,14 +44,13 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  0x18             FILL         RW      none      staged fill colour, lane 0 (red) in bits 23:16,
                                                  lane 1 (green) in 15:8, lane 2 (blue) in 7:0
  0x1C             TEST         RW      none      staged FILL_EN in bit 0, 1 for solid fill
-@@ -355,9 +360,19 @@
+@@ -355,9 +360,19 @@ TAPS = 4. A read of COEF returns bits 9:0 with the upper bits zero, a read of
  TEST returns bit 0, and a write to either honours the byte strobes. KX, KY,
  U0, FILL, TEST and COEF read back the staged values, not the active ones. The
  staged registers have no reset, so each reads an undefined value until it is
 -first written. INFO reads 0x00000F04 at TAPS = 4.
 +first written.
- 
--The bits of STATUS are given below (5.2, 6).
++
 +The bits of CTRL are given below (5.1, 5.4, 6). CTRL reads 0.
 +
 +=====  ===========  ======  ==================================================================
@@ -60,12 +60,13 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
 +1      LOCK         W1S     a write of 1 locks the staged registers until s_axi_aresetn
 +                            (section 5.6)
 +=====  ===========  ======  ==================================================================
-+
+ 
+-The bits of STATUS are given below (5.2, 6).
 +The bits of STATUS are given below (5.2, 5.4, 6).
  
  =====  ===========  ======  ==================================================================
  Bit    Name         Access  Meaning
-@@ -369,31 +384,50 @@
+@@ -369,31 +384,50 @@ Bit    Name         Access  Meaning
  8      PENDING      R       the COMMIT request OR its synchronized acknowledge
  9      STAGED       R       every staged register has been written, with all of its
                              implemented byte lanes strobed, since the last s_axi_aresetn
@@ -133,7 +134,7 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  
  5.4 Commit
  ----------
-@@ -410,8 +444,8 @@
+@@ -410,8 +444,8 @@ Staged settings take effect through a commit, in the order below (5.1).
     gap after the last pixel and at which the synchronized request is high. The
     frame that this tcon_frame starts is the first with the new settings, fill
     included.
@@ -144,7 +145,7 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  
  While PENDING is set the staged values cannot change, so every copy takes one
  consistent set.
-@@ -431,6 +465,32 @@
+@@ -431,6 +465,32 @@ A write of 1 clears a flag at once in the register domain, without the core,
  so a clear completes while the core is in reset. A set and a clear of one flag
  at the same edge leave it set (5.2).
  
@@ -177,7 +178,7 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  6 Requests that meet
  ====================
  
-@@ -470,21 +530,32 @@
+@@ -470,21 +530,32 @@ COMMIT and the last staged write       Writes take effect one at a time, each at
                                         so they never meet. A COMMIT that takes effect after the
                                         write that completes STAGED is accepted if PENDING is
                                         low.
@@ -214,10 +215,11 @@ diff -ruN base/doc/interface.rst work/doc/interface.rst
  Beats and the write-behind-read        tile_ready holds back each beat until the table of          3.5
  limit                                  section 3.4 allows it, and the fetcher waits. The reader
                                         never finds a word of a later view line in its place.
-diff -ruN base/doc/specification.rst work/doc/specification.rst
---- base/doc/specification.rst	2026-12-27 06:04:46.652385706 +0000
-+++ work/doc/specification.rst	2026-12-27 06:09:19.149118406 +0000
-@@ -16,7 +16,8 @@
+diff --git a/doc/specification.rst b/doc/specification.rst
+index ebd38b3..9c94597 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -16,7 +16,8 @@ view pixel word that covers the pixel, weights the views around the lens
  coordinate with a cubic kernel and blends them into one 8-bit component.
  A solid fill mode shows one programmable colour on every pixel of a frame
  instead, for panel bring-up and as a known picture when the view memory cannot
@@ -227,7 +229,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  
  The block runs at 117.5 MHz and delivers one pixel per cycle with a fixed
  latency of 9 cycles. It is hardened flat as the level ``lfva`` on IHP SG13G2,
-@@ -305,8 +306,8 @@
+@@ -305,8 +306,8 @@ synchronized acknowledge is seen high.
  
  STATUS.PENDING reads as the request OR the synchronized acknowledge. While
  PENDING is set, a write to a staged register or to CTRL returns SLVERR and
@@ -238,7 +240,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  
  COMMIT returns SLVERR and raises no request until every staged register
  (KX, KY, U0, each coefficient, FILL and TEST) has been written with all of its
-@@ -321,8 +322,8 @@
+@@ -321,8 +322,8 @@ tcon_frame may be copied at that frame or at the next one.
  5.2 Events
  ----------
  
@@ -249,7 +251,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  acknowledges it, and merges further events into one pending request meanwhile,
  so no event is lost. A flag is set at most 10 s_axi_aclk cycles after its
  event while both domains are out of reset. Writing 1 clears a flag at once in
-@@ -378,6 +379,32 @@
+@@ -378,6 +379,32 @@ Carrying the fill with every pixel down the seven pipeline stages would take
  flop, against 0.39 mW left under the power target. The copy takes 27 gated
  flops and 6 free-running ones.
  
@@ -282,7 +284,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  6 Registers
  ===========
  
-@@ -387,14 +414,15 @@
+@@ -387,14 +414,15 @@ ignored. Bits not listed read as zero.
  ============  ===========  ======  ======================================  ==============
  Address       Name         Access  Fields                                  Reset
  ============  ===========  ======  ======================================  ==============
@@ -301,7 +303,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  0x18          FILL         RW      23:16 lane 0, 15:8 lane 1, 7:0 lane 2   none
  0x1C          TEST         RW      0 FILL_EN                               none
  0x40+16k+4j   COEF(k, j)   RW      9:0 A(k, j), two's complement           none
-@@ -403,20 +431,43 @@
+@@ -403,20 +431,43 @@ Address       Name         Access  Fields                                  Reset
  COEF exists for k = 0 to TAPS-2 and j = 0 to 3. A read of COEF returns bits
  9:0 with the upper bits zero, and a read of TEST returns bit 0.
  
@@ -353,7 +355,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  
  7 AXI4-Lite port
  ================
-@@ -476,22 +527,30 @@
+@@ -476,22 +527,30 @@ event request and its acknowledge.
  8.3 A reset of one domain alone
  -------------------------------
  
@@ -389,7 +391,7 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
  8.4 Modes
  ---------
  
-@@ -1172,3 +1231,14 @@
+@@ -1172,3 +1231,14 @@ that the build applies to a copy. The plan of the ECO is given in "Adze-LFVA
  functional ECO 1: solid fill". Software sees two changes. Reads of 0x18 and
  0x1C return FILL and TEST with OKAY, where release 1.1 returned SLVERR and zero
  data, and COMMIT needs FILL and TEST written (section 5.1).
@@ -404,10 +406,11 @@ diff -ruN base/doc/specification.rst work/doc/specification.rst
 +ECO 2: settings write lock and revision field". Software sees three changes. A
 +write of 1 to CTRL bit 1 locks the staged registers, where releases 1.2 and
 +2.1 ignore it, STATUS bit 10 reads LOCKED, and INFO.REV reads 1.
-diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
---- base/rtl/lfva_axi_regs.v	2026-12-27 06:04:46.653261209 +0000
-+++ work/rtl/lfva_axi_regs.v	2026-12-27 06:11:53.363451695 +0000
-@@ -70,7 +70,9 @@
+diff --git a/rtl/lfva_axi_regs.v b/rtl/lfva_axi_regs.v
+index 4d58676..1d6e9a7 100644
+--- a/rtl/lfva_axi_regs.v
++++ b/rtl/lfva_axi_regs.v
+@@ -70,7 +70,9 @@ module lfva_axi_regs #(
      localparam [1:0] RESP_OKAY   = 2'b00;
      localparam [1:0] RESP_SLVERR = 2'b10;
  
@@ -418,7 +421,7 @@ diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
  
      // ------------------------------------------------------------------
      // Declarations
-@@ -110,6 +112,7 @@
+@@ -110,6 +112,7 @@ module lfva_axi_regs #(
      reg                  commit_request_q;
      reg  [3:0]           flags_q;
      reg  [3:0]           event_seen_q;
@@ -426,7 +429,7 @@ diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
      wire                 commit_ack_sync;
      wire [3:0]           event_sync;
  
-@@ -202,11 +205,18 @@
+@@ -202,11 +205,18 @@ module lfva_axi_regs #(
      wire        hit_staged   = hit_kx | hit_ky | hit_u0 | hit_coef | hit_fill | hit_test;
  
      wire        commit_bit   = write_data[0] & write_strobe[0];
@@ -446,7 +449,7 @@ diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
      wire        commit_go    = write_go & hit_ctrl & commit_bit & ~pending & staged_all;
      wire [3:0]  flag_clear   = (write_go & hit_status & write_strobe[0]) ? write_data[3:0] : 4'd0;
  
-@@ -277,6 +287,14 @@
+@@ -277,6 +287,14 @@ module lfva_axi_regs #(
          end
      end
  
@@ -461,7 +464,7 @@ diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
      assign staged_kx   = kx_q;
      assign staged_ky   = ky_q;
      assign staged_u0   = u0_q;
-@@ -347,7 +365,7 @@
+@@ -347,7 +365,7 @@ module lfva_axi_regs #(
          read_error = 1'b0;
          case (read_word)
              WORD_CTRL:   read_value = 24'd0;
@@ -470,3 +473,360 @@ diff -ruN base/rtl/lfva_axi_regs.v work/rtl/lfva_axi_regs.v
              WORD_KX:     read_value = kx_q;
              WORD_KY:     read_value = ky_q;
              WORD_U0:     read_value = u0_q;
+diff --git a/tb/lfva_scoreboard.sv b/tb/lfva_scoreboard.sv
+index d18980a..e759715 100644
+--- a/tb/lfva_scoreboard.sv
++++ b/tb/lfva_scoreboard.sv
+@@ -468,6 +468,7 @@ module lfva_scoreboard (
+   logic [31:0] staged_value [STAGED_COUNT];
+   logic [31:0] staged_known [STAGED_COUNT];
+   bit          staged_full [STAGED_COUNT];
++  bit          settings_locked = 0;
+ 
+   function automatic int staged_index(input logic [7:0] address);
+     int k;
+@@ -1199,11 +1200,12 @@ module lfva_scoreboard (
+   logic [1:0]  read_seen_response;
+ 
+   function automatic void axi_wipe();
+-    write_aw      = 0;
+-    write_w       = 0;
+-    bvalid_before = 0;
+-    read_open     = 0;
+-    read_answered = 0;
++    write_aw        = 0;
++    write_w         = 0;
++    bvalid_before   = 0;
++    read_open       = 0;
++    read_answered   = 0;
++    settings_locked = 0;
+     for (int i = 0; i < STAGED_COUNT; i++)
+       staged_full[i] = 0;
+   endfunction
+@@ -1354,6 +1356,8 @@ module lfva_scoreboard (
+           if (write_data[f])
+             flag_clear(f, aclk_edge);
+     end
++    else if (index >= 0 && settings_locked)
++      expect_response = SLVERR;
+     else if (address == ADDR_CTRL || index >= 0) begin
+       if (pending == EITHER) begin
+         if (s_axi_bresp !== OKAY && s_axi_bresp !== SLVERR)
+@@ -1364,7 +1368,7 @@ module lfva_scoreboard (
+       if (pending == 1)
+         expect_response = SLVERR;
+       else if (address == ADDR_CTRL) begin
+-        if (write_strobe[0] && write_data[0]) begin
++        if (write_strobe[0] && write_data[COMMIT]) begin
+           if (staged_all()) begin
+             expect_response = OKAY;
+             commit(aclk_edge);
+@@ -1374,6 +1378,8 @@ module lfva_scoreboard (
+         end
+         else
+           expect_response = OKAY;
++        if (expect_response == OKAY && write_strobe[0] && write_data[LOCK])
++          settings_locked = 1;
+       end
+       else begin
+         expect_response     = OKAY;
+@@ -1457,12 +1463,13 @@ module lfva_scoreboard (
+       end
+       read_pending       = pending_now(read_time);
+       read_value[STAGED] = staged_all();
++      read_value[LOCKED] = settings_locked;
+       read_mask[3:0]   = 4'b0;
+       read_mask[PENDING]  = (read_pending != 2);
+       read_value[PENDING] = (read_pending == 1);
+     end
+     else if (address == ADDR_INFO) begin
+-      read_value = {20'h0, 4'hF, 4'h0, 4'(taps)};
++      read_value = {12'h0, REVISION, 4'h0, VIEWS_MINUS_ONE, 4'h0, 4'(taps)};
+       if (taps == 0)
+         read_mask = 32'hFFFF_FFF0;
+     end
+diff --git a/tb/lfva_tb.sv b/tb/lfva_tb.sv
+index 1f1cbe5..929e528 100644
+--- a/tb/lfva_tb.sv
++++ b/tb/lfva_tb.sv
+@@ -850,8 +850,8 @@ module lfva_tb;
+     axi_read(ADDR_INFO, data, response);
+     check(response === OKAY, "INFO read not OKAY");
+     taps_seen = data[3:0];
+-    check(taps_seen >= 3 && taps_seen <= 5 && data[11:8] == 4'hF && data[31:12] == 0 && data[7:4] == 0,
+-          $sformatf("INFO reads %08h", data));
++    check(taps_seen >= 3 && taps_seen <= 5 && data[7:4] == 0 && data[11:8] == VIEWS_MINUS_ONE && data[15:12] == 0
++          && data[19:16] == REVISION && data[31:20] == 0, $sformatf("INFO reads %08h", data));
+     if (taps_seen < 3 || taps_seen > 5)
+       taps_seen = 4;
+   endtask
+@@ -1384,7 +1384,9 @@ module lfva_tb;
+     logic [31:0] value;
+     logic [1:0]  response;
+     settings_t   s;
++    settings_t   held;
+     int          address;
++    int          start;
+ 
+     bring_up(0);
+     tiles(0, 0, 48);
+@@ -1397,6 +1399,9 @@ module lfva_tb;
+ 
+     section("COMMIT needs every staged register, written with all its lanes");
+     write_error(ADDR_CTRL, 1);
++    write_error(ADDR_CTRL, 32'h3);
++    read_status(data);
++    check(data[LOCKED] === 1'b0, "LOCKED set by a COMMIT with LOCK that returned SLVERR before STAGED");
+     s = random_settings(-512, 511);
+     write_ok(ADDR_KX, s.kx, 4'b0011);
+     write_ok(ADDR_KY, s.ky);
+@@ -1445,6 +1450,8 @@ module lfva_tb;
+     section("INFO");
+     write_error(ADDR_INFO, 32'hFFFF_FFFF);
+     read_reg(ADDR_INFO, data);
++    check(data === {12'h0, REVISION, 4'h0, VIEWS_MINUS_ONE, 4'h0, 4'(taps_seen)},
++          $sformatf("INFO reads %08h, expected REV %0d, views 16 and TAPS %0d", data, REVISION, taps_seen));
+ 
+     section("Byte strobes on every staged register");
+     for (int index = 0; index < staged_count(); index++) begin
+@@ -1500,6 +1507,8 @@ module lfva_tb;
+     write_error(ADDR_TEST, ~s.test, 4'b0001);
+     write_error(ADDR_CTRL, 1);
+     write_error(ADDR_CTRL, 0);
++    write_error(ADDR_CTRL, 32'h2);
++    write_error(ADDR_CTRL, 32'h3, 4'b0001);
+     write_ok(ADDR_STATUS, 0);
+     write_ok(ADDR_STATUS, 32'hF);
+     read_reg(ADDR_KX, data);
+@@ -1511,6 +1520,7 @@ module lfva_tb;
+     axi_idle(30);
+     read_status(data);
+     check(data[PENDING] === 1'b1, "PENDING fell without a frame");
++    check(data[LOCKED] === 1'b0, "LOCKED set by a CTRL write refused while PENDING");
+ 
+     section("The copy at the next frame, seen in the pixels");
+     wait_fetched(48);
+@@ -1532,6 +1542,62 @@ module lfva_tb;
+     read_reg(ADDR_CTRL, data);
+     check(data === 0, "CTRL does not read zero");
+ 
++    section("LOCK needs bit 1 in byte lane 0");
++    write_ok(ADDR_CTRL, 32'h0000_0002, 4'b1110);
++    write_ok(ADDR_CTRL, 32'hFFFF_FFFC);
++    write_ok(ADDR_CTRL, 32'h0000_0202, 4'b0010);
++    read_status(data);
++    check(data[LOCKED] === 1'b0 && data[PENDING] === 1'b0,
++          $sformatf("STATUS %08h after CTRL writes without LOCK", data));
++    write_ok(ADDR_KX, s.kx);
++
++    section("Every staged register refused while locked");
++    held = with_fill(kernel_settings(24'h0231C5, 24'h00A3F1, 24'h5B0000), 24'hC35A96, 1);
++    stage_settings(held);
++    write_ok(ADDR_CTRL, 32'h0000_0002, 4'b0001);
++    read_reg(ADDR_CTRL, data);
++    check(data === 0, $sformatf("CTRL reads %08h while locked", data));
++    read_status(data);
++    check(data[LOCKED] === 1'b1 && data[STAGED] === 1'b1 && data[PENDING] === 1'b0,
++          $sformatf("STATUS %08h after LOCK, expected LOCKED and STAGED", data));
++    for (int index = 0; index < staged_count(); index++) begin
++      address = staged_address(index);
++      read_reg(address, value);
++      write_error(address, ~value);
++      write_error(address, ~value, 4'b0001);
++      write_error(address, ~value, 4'b0110);
++      read_reg(address, data);
++      check(data === value, $sformatf("register %02h reads %08h after writes while locked, was %08h", address, data,
++                                      value));
++    end
++    read_status(data);
++    check(data[LOCKED] === 1'b1 && data[STAGED] === 1'b1, $sformatf("STATUS %08h after the refused writes", data));
++
++    section("COMMIT and STATUS clears while locked");
++    write_ok(ADDR_CTRL, 1);
++    read_status(data);
++    check(data[PENDING] === 1'b1 && data[LOCKED] === 1'b1, $sformatf("STATUS %08h after COMMIT while locked", data));
++    write_error(ADDR_FILL, ~held.fill);
++    idle(16);
++    next_cycle();
++    frame_and_line();
++    start = cycle;
++    pixels(8);
++    for (int i = 0; i < 8; i++)
++      expect_pixel(start + i, held.fill, "frame after a COMMIT while locked");
++    wait_pending_low();
++    idle(4);
++    strobe(1, 1, 0);
++    expect_flags(4'b0010, "frame and line together while locked", 4'b0010);
++    write_ok(ADDR_STATUS, 32'h0000_0402);
++    read_status(data);
++    check(data[STROBE] === 1'b0 && data[LOCKED] === 1'b1, $sformatf("STATUS %08h after a clear while locked", data));
++    write_ok(ADDR_CTRL, 0);
++    write_ok(ADDR_CTRL, 32'h2);
++    read_status(data);
++    check(data[LOCKED] === 1'b1, "LOCKED cleared by a CTRL write");
++    write_error(ADDR_KX, ~held.kx);
++
+     section("A reset of the register domain clears STAGED, not the staged values");
+     read_reg(ADDR_KX, value);
+     axi_reset_for(min_reset);
+@@ -1539,6 +1605,21 @@ module lfva_tb;
+     check(data === 0, $sformatf("STATUS reads %08h after s_axi_aresetn", data));
+     read_reg(ADDR_KX, data);
+     check(data === value, $sformatf("KX reads %08h after s_axi_aresetn, was %08h", data, value));
++
++    // Locked with STAGED clear, so that a refused write that counted would
++    // show in STAGED
++    write_ok(ADDR_CTRL, 32'h2);
++    for (int index = 0; index < staged_count(); index++)
++      write_error(staged_address(index), random_next());
++    read_status(data);
++    check(data[STAGED] === 1'b0 && data[LOCKED] === 1'b1,
++          $sformatf("STATUS %08h after refused writes from reset", data));
++    write_error(ADDR_CTRL, 32'h3);
++    read_reg(ADDR_KX, data);
++    check(data === value, $sformatf("KX reads %08h after a write refused from reset, was %08h", data, value));
++    axi_reset_for(min_reset);
++    read_status(data);
++    check(data === 0, $sformatf("STATUS reads %08h after s_axi_aresetn while locked", data));
+     write_error(ADDR_CTRL, 1);
+     s = kernel_settings(24'h0003A7, 24'h011111, 24'h7B0000);
+     for (int left = 0; left < staged_count(); left++) begin
+@@ -1883,6 +1964,41 @@ module lfva_tb;
+     pixels(PANEL_WIDTH - 48);
+     idle(LATENCY + 2);
+     expect_flags(4'b0011, "word begun for the next view line", 4'b0011);
++
++    // No core reset comes between the event and the check, so that the
++    // event request has to end through its own handshake
++    section("FRAMING cleared by a write of one while the core runs");
++    restart_core(0, 10);
++    tiles(0, 0, 15);
++    wait_tiles_done();
++    expect_flags(4'b0100, "tile_sof on word 10, before the clear", 4'b0100);
++    write_ok(ADDR_STATUS, 32'h4);
++    framing_stays_clear("after a clear of FRAMING");
++    tiles(0, 0, 15);
++    wait_tiles_done();
++    expect_flags(4'b0100, "tile_sof on word 5 after the clear", 4'b0100);
++
++    section("FRAMING cleared by s_axi_aresetn alone while the core runs");
++    settle();
++    axi_reset_for(min_reset);
++    axi_step();
++    framing_stays_clear("after s_axi_aresetn");
++    tiles(0, 0, 15);
++    wait_tiles_done();
++    expect_flags(4'b0100, "tile_sof on word 5 after s_axi_aresetn", 4'b0100);
++  endtask
++
++  // About 80 s_axi_aclk cycles, several event handshakes long
++  task automatic framing_stays_clear(input string where);
++    logic [31:0] data;
++    for (int i = 0; i < 10; i++) begin
++      read_status(data);
++      if (data[FRAMING] !== 1'b0) begin
++        fail($sformatf("%s: FRAMING set again at read %0d, with no framing event", where, i));
++        return;
++      end
++      axi_idle(4);
++    end
+   endtask
+ 
+   // ====================================================================
+@@ -2125,6 +2241,7 @@ module lfva_tb;
+     logic [23:0] kept [$];
+     int unsigned seed_before;
+     int          differ;
++    int          start;
+     bit          done;
+     bit          early;
+     realtime     length;
+@@ -2302,6 +2419,68 @@ module lfva_tb;
+         differ++;
+     check(differ == 0, $sformatf("%0d pixels changed by a view line written in scan_mode", differ));
+     expect_flags(4'b0000, "view line written in scan_mode", 4'b0111);
++
++    section("LOCK kept through a core reset alone");
++    restart_core(0, WORDS);
++    wait_pending_low();
++    a = with_fill(kernel_settings(24'h01F00F, 0, 24'h345678), 24'h5AC3A5, 1);
++    stage_settings(a);
++    write_ok(ADDR_CTRL, 32'h3);
++    read_status(data);
++    check(data[PENDING] === 1'b1 && data[LOCKED] === 1'b1, $sformatf("STATUS %08h after COMMIT with LOCK", data));
++    idle(16);
++    wait_tiles_done();
++    frame_and_line();
++    start = cycle;
++    pixels(8);
++    expect_pixel(start, a.fill, "frame after COMMIT with LOCK");
++    wait_pending_low();
++    restart_core(0, WORDS);
++    read_status(data);
++    check(data[LOCKED] === 1'b1, $sformatf("STATUS %08h after rst_n alone, expected LOCKED", data));
++    write_error(ADDR_FILL, ~a.fill);
++    write_error(ADDR_TEST, 0);
++    read_reg(ADDR_FILL, data);
++    check(data === a.fill, $sformatf("FILL reads %08h after a write refused past rst_n, staged %06h", data, a.fill));
++
++    // The core reset took the active fill away, and the locked set comes
++    // back through COMMIT
++    write_ok(ADDR_CTRL, 1);
++    idle(16);
++    wait_tiles_done();
++    frame_and_line();
++    start = cycle;
++    pixels(8);
++    for (int i = 0; i < 8; i++)
++      expect_pixel(start + i, a.fill, "COMMIT while locked after rst_n");
++    wait_pending_low();
++
++    section("LOCK cleared by s_axi_aresetn alone, with the core running on");
++    axi_reset_for(min_reset);
++    axi_step();
++    read_status(data);
++    check(data[LOCKED] === 1'b0 && data[STAGED] === 1'b0, $sformatf("STATUS %08h after s_axi_aresetn alone", data));
++    write_ok(ADDR_FILL, ~a.fill);
++    read_reg(ADDR_FILL, data);
++    check(data === (~a.fill & 24'hFFFFFF), $sformatf("FILL reads %08h after s_axi_aresetn cleared LOCK", data));
++    idle(4);
++    frame_and_line();
++    start = cycle;
++    pixels(8);
++    expect_pixel(start, a.fill, "active fill after s_axi_aresetn alone");
++
++    section("LOCK cleared by both resets together");
++    write_ok(ADDR_CTRL, 32'h2);
++    read_status(data);
++    check(data[LOCKED] === 1'b1 && data[STAGED] === 1'b0, $sformatf("STATUS %08h after LOCK with STAGED clear", data));
++    both_reset_for(min_reset);
++    next_cycle();
++    core_released();
++    wait_cycle(core_open_cycle);
++    settle();
++    read_status(data);
++    check(data[LOCKED] === 1'b0, $sformatf("STATUS %08h after both resets", data));
++    write_ok(ADDR_KX, a.kx);
+   endtask
+ 
+   // ====================================================================
+diff --git a/tb/lfva_tb_pkg.sv b/tb/lfva_tb_pkg.sv
+index c8f13cd..7b9762f 100644
+--- a/tb/lfva_tb_pkg.sv
++++ b/tb/lfva_tb_pkg.sv
+@@ -39,6 +39,15 @@ package lfva_tb_pkg;
+   localparam int CORE_RESET = 3;
+   localparam int PENDING    = 8;
+   localparam int STAGED     = 9;
++  localparam int LOCKED     = 10;
++
++  // CTRL bits
++  localparam int COMMIT = 0;
++  localparam int LOCK   = 1;
++
++  // INFO fields
++  localparam logic [3:0] VIEWS_MINUS_ONE = 4'hF;
++  localparam logic [3:0] REVISION        = 4'h1;
+ 
+   typedef struct {
+     int unsigned kx;

@@ -6,8 +6,12 @@
 import argparse
 import bisect
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco2_def import DefError, read_def  # noqa: E402
 
 WIRE_FF_PER_UM = 0.173
 INPUT_SLEW_NS = 0.10
@@ -69,53 +73,6 @@ def delay(table, slew, load_ff):
 # DEF
 # ----------------------------------------------------------------------
 
-def read_def(path, clock):
-    components = {}
-    nets = {}
-    section = None
-    current = None
-    units = 1000.0
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                section = "components"
-            elif line.startswith("NETS"):
-                section = "nets"
-            elif line.startswith("END "):
-                section = None
-            elif section == "components":
-                match = re.match(r"\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    components[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / units,
-                                                  int(match.group(4)) / units)
-            elif section == "nets":
-                if line.startswith("    - "):
-                    name = line.split()[1]
-                    current = None
-                    in_pins = True
-                    if name.startswith("clknet_leaf_") and name.endswith("_" + clock):
-                        current = nets.setdefault(name, {"pins": [], "segments": []})
-                if current is None:
-                    continue
-                if in_pins:
-                    head = line.split(" + ")[0]
-                    current["pins"] += [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head.replace("- " + name, ""))]
-                    if " + " in line:
-                        in_pins = False
-                    else:
-                        continue
-                last = None
-                for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", line):
-                    x = last[0] if x == "*" else int(x) / units
-                    y = last[1] if y == "*" else int(y) / units
-                    if last is not None:
-                        current["segments"].append((last, (x, y)))
-                    last = (x, y)
-    return components, nets
-
-
 def distance_to_segments(point, segments):
     best = math.inf
     for (x0, y0), (x1, y1) in segments:
@@ -160,7 +117,14 @@ def main():
     parser.add_argument("--fanout", type=int, default=8)
     args = parser.parse_args()
 
-    components, nets = read_def(args.def_file, args.clock)
+    units, placed, _, wired = read_def(args.def_file)
+    components = {name: (master, x / units, y / units) for name, (master, x, y) in placed.items()}
+    nets = {}
+    for name, net in wired.items():
+        if name.startswith("clknet_leaf_") and name.endswith("_" + args.clock):
+            segments = [((a[0] / units, a[1] / units), (b[0] / units, b[1] / units))
+                        for layer, points in net["paths"] for a, b in zip(points, points[1:])]
+            nets[name] = {"pins": net["pins"], "segments": segments}
     if args.flop not in components:
         raise TapError(f"{args.flop} is not in the DEF")
     flop_master, fx, fy = components[args.flop]
@@ -235,7 +199,7 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (TapError, OSError) as error:
+    except (TapError, DefError, OSError) as error:
         print(f"eco2_clock_tap: {error}")
         print("eco2_clock_tap: FAIL")
         sys.exit(1)

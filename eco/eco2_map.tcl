@@ -107,3 +107,35 @@ set eco_rewires {
     {{u_regs.rdata_q[10]$_DFFE_PP0P_}     D   _00863_         eco2_read_bit10}
     {{u_regs.rdata_q[16]$_DFFE_PP0P_}     D   _00887_         eco2_read_bit16}
 }
+
+# ----------------------------------------------------------------------
+# The same change on the grade's synthesized netlist
+# ----------------------------------------------------------------------
+
+# Sign-off's equivalence compares the final netlist with a reference from
+# the same synthesis, so the change is also made on the grade's netlist
+# before layout. There the spare cells do not exist yet and are created
+# under the same names, the staged hit reaches the staged write enable
+# through _25258_ (remap8662 after the repairs of the layout), and the
+# register clock, its logic reset and read_take have their synthesized
+# nets. The scan pins are tied low, which is functional mode.
+set eco_synth_nets {
+    clknet_leaf_32_s_axi_aclk         s_axi_aclk
+    reset_tree_s_axi_aresetn_1_7_out  _00541_
+    net5474                           _00538_
+    net9432                           eco2_scan_off
+    {u_regs.address_word_q[4]}        eco2_scan_off
+}
+
+set eco_synth_ties {
+    {spare_lane0_g10_thi0  sg13g2_tiehi  L_HI  spare_lane0_g10_hi0}
+    {spare_lane0_g07_thi0  sg13g2_tiehi  L_HI  spare_lane0_g07_hi0}
+    {eco2_scan_tie         sg13g2_tielo  L_LO  eco2_scan_off}
+}
+
+set eco_synth_rewires {
+    {_25266_                           B   _00610_  eco2_hs_open}
+    {_25258_                           B   _00610_  eco2_hs_open}
+    {{u_regs.rdata_q[10]$_DFFE_PP0P_}  D   _00863_  eco2_read_bit10}
+    {{u_regs.rdata_q[16]$_DFFE_PP0P_}  D   _00887_  eco2_read_bit16}
+}

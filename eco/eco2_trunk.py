@@ -4,9 +4,12 @@
 # ======================================================================
 
 import argparse
-import re
+import os
 import sys
 from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco2_def import DefError, read_def  # noqa: E402
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CROSSING_FF = 0.03
@@ -36,58 +39,6 @@ def lef_widths(paths):
     if missing:
         raise TrunkError(f"no default width for {', '.join(missing)} in the LEF files")
     return widths
-
-
-def def_nets(path):
-    units = None
-    rules = {}
-    nets = {}
-    section = None
-    rule = None
-    text = []
-    for line in open(path):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        elif line.startswith("NONDEFAULTRULES"):
-            section = "rules"
-        elif line.startswith("NETS"):
-            section = "nets"
-        elif line.startswith("END "):
-            if section == "nets" and text:
-                nets.update([net_entry(" ".join(text))])
-            section = None
-        elif section == "rules":
-            words = line.split()
-            if words[:1] == ["-"]:
-                rule = rules.setdefault(words[1], {})
-            elif words[:2] == ["+", "LAYER"] and rule is not None:
-                rule[words[2]] = float(words[4])
-        elif section == "nets":
-            if line.startswith("    - ") and text:
-                nets.update([net_entry(" ".join(text))])
-                text = []
-            text.append(line.strip())
-    if units is None or not nets:
-        raise TrunkError(f"{path} has no units or no nets")
-    return units, rules, nets
-
-
-def net_entry(text):
-    name = text.split()[1]
-    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
-    clock = re.search(r"\+ USE CLOCK", text) is not None
-    paths = []
-    for part in re.split(r"\+ (?:ROUTED|FIXED)|\bNEW\b", text)[1:]:
-        match = re.match(r"\s*(\S+)\s+(.*)", part)
-        if not match:
-            continue
-        layer = match.group(1)
-        points = []
-        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", match.group(2)):
-            previous = points[-1] if points else (0, 0)
-            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
-        paths.append((layer, points))
-    return name, {"rule": rule.group(1) if rule else None, "clock": clock, "paths": paths}
 
 
 def rectangles(net, widths, units, rules):
@@ -123,7 +74,7 @@ def main():
     args = parser.parse_args()
 
     widths = lef_widths(args.lefs)
-    units, rules, nets = def_nets(args.def_file)
+    units, _, rules, nets = read_def(args.def_file)
     trunk = {name: net for name, net in nets.items() if net["rule"]}
     if not trunk:
         raise TrunkError("no net carries a non-default rule, so no trunk is found")
@@ -183,7 +134,7 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (TrunkError, OSError) as error:
+    except (TrunkError, DefError, OSError) as error:
         print(f"eco2_trunk: {error}")
         print("eco2_trunk: FAIL")
         sys.exit(1)

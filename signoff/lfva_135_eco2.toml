@@ -5,10 +5,10 @@
 include = "signoff/lfva_135_eco2.limits.toml"
 design  = "build/eco2/src/lfva_135_eco2.design.json"
 
-# The grade's synthesis of ECO 2's patched copy, and the ECO's layout on
-# the grade's routed database, built by make eco2-synth and make eco2
+# The grade's synthesized netlist with the change made on it, and the
+# ECO's layout on the grade's routed database, both built by make eco2
 [files]
-synth = "build/eco2/lfva/synth/lfva.v"
+synth = "build/eco2/synth/lfva.v"
 def   = "build/eco2/final/lfva.def"
 gds   = "build/eco2/final/lfva.gds"
 
@@ -258,3 +258,39 @@ build   = 'DEF=build/eco2/final/lfva.def SDC=constraints/lfva_135_func.sdc SPEF_
 command = "make eco2-check-sram-lead"
 says    = "is outside 0.70 to 0.90 ns"
 needs   = ["build/eco2/final/lfva.def"]
+
+# ----------------------------------------------------------------------
+# Mutants of the change, each caught by the patched bench
+# ----------------------------------------------------------------------
+
+[[fault]]
+name  = "eco2_lock_never_set"
+patch = "tests/faults/eco2_lock_never_set.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco2_lock_coef_open"
+patch = "tests/faults/eco2_lock_coef_open.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco2_lock_core_reset"
+patch = "tests/faults/eco2_lock_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco2_lock_refused_write"
+patch = "tests/faults/eco2_lock_refused_write.patch"
+fails = "bench"
+
+[[fault]]
+name  = "eco2_rev_wrong"
+patch = "tests/faults/eco2_rev_wrong.patch"
+fails = "bench"
+
+# Release 2.1's surviving mutant (bit 2 of ~raise stuck at 1 in
+# u_settings), judged here whatever the mutant draw gives
+[[fault]]
+name  = "eco2_framing_pending"
+patch = "tests/faults/eco2_framing_pending.patch"
+fails = "bench"

@@ -306,6 +306,24 @@ proc fanout_flops {net} {
   return [dict values $flops]
 }
 
+# The registers around a macro: those that launch into its address, data
+# and enable pins and those that capture from A_DOUT.
+proc macro_neighbours {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match A_DOUT* $pin_name]} {
+      lappend flops {*}[fanout_flops [$iterm getNet]]
+    } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN|BM)} $pin_name]} {
+      lappend flops {*}[fanin_flops $iterm]
+    }
+  }
+  return $flops
+}
+
 # The flops and macros that drive a pin through combinational cells.
 proc fanin_flops {iterm} {
   set flops {}

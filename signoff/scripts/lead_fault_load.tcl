@@ -79,22 +79,9 @@ if {$clock_pin eq ""} {
 # check: launch into its inputs, capture from A_DOUT, and the mean of
 # their clock arrivals less that at A_CLK.
 set around [dict create]
-foreach iterm [$inst getITerms] {
-  set pin_name [[$iterm getMTerm] getName]
-  if {[$iterm getNet] eq "NULL"} {
-    continue
-  }
-  if {[string match A_DOUT* $pin_name]} {
-    set reached [fanout_flops [$iterm getNet]]
-  } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN|BM)} $pin_name]} {
-    set reached [fanin_flops $iterm]
-  } else {
-    continue
-  }
-  foreach flop $reached {
-    if {[dict exists $flop_clock [$flop getName]]} {
-      dict set around [$flop getName] [dict get $flop_clock [$flop getName]]
-    }
+foreach flop [macro_neighbours $inst] {
+  if {[dict exists $flop_clock [$flop getName]]} {
+    dict set around [$flop getName] [dict get $flop_clock [$flop getName]]
   }
 }
 if {[dict size $around] == 0} {

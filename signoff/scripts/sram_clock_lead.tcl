@@ -72,22 +72,9 @@ foreach name [lsort [dict keys $macro_clock]] {
   set inst [[ord::get_db_block] findInst $name]
 
   set around [dict create]
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[string match A_DOUT* $pin_name]} {
-      set reached [fanout_flops [$iterm getNet]]
-    } elseif {[regexp {^A_(ADDR|DIN|MEN|WEN|REN|BM)} $pin_name]} {
-      set reached [fanin_flops $iterm]
-    } else {
-      continue
-    }
-    foreach flop $reached {
-      if {[dict exists $flop_clock [$flop getName]]} {
-        dict set around [$flop getName] 1
-      }
+  foreach flop [macro_neighbours $inst] {
+    if {[dict exists $flop_clock [$flop getName]]} {
+      dict set around [$flop getName] 1
     }
   }
 
