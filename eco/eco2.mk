@@ -238,3 +238,12 @@ endif
 
 eco2-summary:
 	RUN_DIR=build/signoff/lfva_135_eco2 CHECK_LOGS=build/checks/lfva_135_eco2 $(PYTHON) flow/run_summary.py
+
+# The changed nets and used spare cells over Metal1, in the part of lane
+# 0's band that holds them (doc/eco2_layout.png)
+.PHONY: eco2-picture
+eco2-picture: eco2
+	PLACED_DEF=$(ECO2)/final/lfva.def CHANGED_NETS=$(ECO2)/layout/changed_nets.txt \
+	SPARES_USED=$(ECO2)/final/spares_used.txt PICTURE_AREA="480 380 1100 580" PICTURE_WIDTH=1200 \
+	PICTURE_FILE=$(PROJECT)/doc/eco2_layout.png \
+	    $(PICTURE) -gui $(PROJECT)/eco/eco2_picture.tcl > $(ECO2)/final/eco2_picture.log 2>&1

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 0d799b3..055df17 100644
+index 0d799b3..1b35e4b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -124,13 +124,19 @@ rst_n alone       The active settings return to their defaults (2.5), so fill is
@@ -66,7 +66,7 @@ index 0d799b3..055df17 100644
  
  =====  ===========  ======  ==================================================================
  Bit    Name         Access  Meaning
-@@ -369,31 +384,50 @@ Bit    Name         Access  Meaning
+@@ -369,31 +384,51 @@ Bit    Name         Access  Meaning
  8      PENDING      R       the COMMIT request OR its synchronized acknowledge
  9      STAGED       R       every staged register has been written, with all of its
                              implemented byte lanes strobed, since the last s_axi_aresetn
@@ -121,9 +121,10 @@ index 0d799b3..055df17 100644
 +Write to STATUS                      always                  OKAY      flags written with 1 cleared
 +Write to a staged register           PENDING low,            OKAY      staged value written
 +                                     LOCKED low
-+Write to CTRL without COMMIT         PENDING low             OKAY      LOCK set if bit 1 is 1
++Write to CTRL without COMMIT         PENDING low             OKAY      LOCK set if bit 1 is 1 with byte
++                                                                       lane 0 strobed
 +Write of 1 to CTRL.COMMIT            PENDING low,            OKAY      request raised, PENDING high, LOCK
-+                                     STAGED high                       set if bit 1 is 1
++                                     STAGED high                       set if bit 1 is 1 as well
 +Read of any other address            always                  SLVERR    zero data
 +Write to a staged register or CTRL   PENDING high            SLVERR    nothing changes, LOCK included
 +Write of 1 to CTRL.COMMIT            STAGED low              SLVERR    no request, LOCK unchanged
@@ -134,7 +135,7 @@ index 0d799b3..055df17 100644
  
  5.4 Commit
  ----------
-@@ -410,8 +444,8 @@ Staged settings take effect through a commit, in the order below (5.1).
+@@ -410,8 +445,8 @@ Staged settings take effect through a commit, in the order below (5.1).
     gap after the last pixel and at which the synchronized request is high. The
     frame that this tcon_frame starts is the first with the new settings, fill
     included.
@@ -145,7 +146,7 @@ index 0d799b3..055df17 100644
  
  While PENDING is set the staged values cannot change, so every copy takes one
  consistent set.
-@@ -431,6 +465,32 @@ A write of 1 clears a flag at once in the register domain, without the core,
+@@ -431,6 +466,32 @@ A write of 1 clears a flag at once in the register domain, without the core,
  so a clear completes while the core is in reset. A set and a clear of one flag
  at the same edge leave it set (5.2).
  
@@ -178,7 +179,7 @@ index 0d799b3..055df17 100644
  6 Requests that meet
  ====================
  
-@@ -470,21 +530,32 @@ COMMIT and the last staged write       Writes take effect one at a time, each at
+@@ -470,21 +531,32 @@ COMMIT and the last staged write       Writes take effect one at a time, each at
                                         so they never meet. A COMMIT that takes effect after the
                                         write that completes STAGED is accepted if PENDING is
                                         low.
@@ -216,7 +217,7 @@ index 0d799b3..055df17 100644
  limit                                  section 3.4 allows it, and the fetcher waits. The reader
                                         never finds a word of a later view line in its place.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ebd38b3..9c94597 100644
+index ebd38b3..83e7146 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -16,7 +16,8 @@ view pixel word that covers the pixel, weights the views around the lens
@@ -303,7 +304,7 @@ index ebd38b3..9c94597 100644
  0x18          FILL         RW      23:16 lane 0, 15:8 lane 1, 7:0 lane 2   none
  0x1C          TEST         RW      0 FILL_EN                               none
  0x40+16k+4j   COEF(k, j)   RW      9:0 A(k, j), two's complement           none
-@@ -403,20 +431,43 @@ Address       Name         Access  Fields                                  Reset
+@@ -403,20 +431,44 @@ Address       Name         Access  Fields                                  Reset
  COEF exists for k = 0 to TAPS-2 and j = 0 to 3. A read of COEF returns bits
  9:0 with the upper bits zero, and a read of TEST returns bit 0.
  
@@ -341,9 +342,10 @@ index ebd38b3..9c94597 100644
 +==============================  ==========================  ========  ============================
 +STATUS                          always                      OKAY      flags written with 1 cleared
 +KX, KY, U0, COEF, FILL, TEST    PENDING clear, LOCK clear   OKAY      staged value written
-+CTRL without COMMIT             PENDING clear               OKAY      LOCK set if bit 1 is 1
++CTRL without COMMIT             PENDING clear               OKAY      LOCK set if bit 1 is 1 with
++                                                                      byte lane 0 strobed
 +CTRL with COMMIT                PENDING clear, STAGED set   OKAY      request raised, LOCK set if
-+                                                                      bit 1 is 1
++                                                                      bit 1 is 1 as well
 +KX, KY, U0, COEF, FILL, TEST    PENDING set                 SLVERR    nothing changes
 +or CTRL
 +CTRL with COMMIT                STAGED clear                SLVERR    nothing changes, LOCK
@@ -355,7 +357,7 @@ index ebd38b3..9c94597 100644
  
  7 AXI4-Lite port
  ================
-@@ -476,22 +527,30 @@ event request and its acknowledge.
+@@ -476,22 +528,30 @@ event request and its acknowledge.
  8.3 A reset of one domain alone
  -------------------------------
  
@@ -391,7 +393,33 @@ index ebd38b3..9c94597 100644
  8.4 Modes
  ---------
  
-@@ -1172,3 +1231,14 @@ that the build applies to a copy. The plan of the ECO is given in "Adze-LFVA
+@@ -1076,14 +1136,21 @@ Run               Content
+ +test=cases       every model case against the RTL, bit-exact
+ +test=resets      each reset alone and both together, at the minimum length, from
+                   a random start state, in mid-traffic and in each cycle of a
+-                  crossing, with an access in the first cycle after each release
++                  crossing, with an access in the first cycle after each release;
++                  LOCK kept through rst_n alone and cleared by s_axi_aresetn
++                  alone, a COMMIT with LOCK in one write
+ +test=registers   register map, responses, STAGED and PENDING, clears against
+                   events, a read and a write of one register at one edge, FILL
+-                  and TEST with their byte lanes, COMMIT before they are written
++                  and TEST with their byte lanes, COMMIT before they are written;
++                  every staged register refused while locked with its value and
++                  STAGED kept, LOCK not set by a refused write or without byte
++                  lane 0, COMMIT and clears while locked, LOCKED and REV
+ +test=strobes     gaps of section 4.1 and every case of section 4.2
+ +test=framing,    tile_sof and tile_eol errors, and the realignment after a core
+-underrun          reset; a lagging fetcher from reset, a half-written tile at the
+-                  read, long lines and long frames (one run)
++underrun          reset; FRAMING cleared by a write of one and by s_axi_aresetn
++                  alone with the core running, and checked to stay clear; a
++                  lagging fetcher from reset, a half-written tile at the read,
++                  long lines and long frames (one run)
+ +test=gaps        random gaps between strobes, at group boundaries too, and
+                   fetcher stalls
+ +test=lens        a whole frame with KX and KY nonzero (lines 0, 1, 718 and 719
+@@ -1172,3 +1239,14 @@ that the build applies to a copy. The plan of the ECO is given in "Adze-LFVA
  functional ECO 1: solid fill". Software sees two changes. Reads of 0x18 and
  0x1C return FILL and TEST with OKAY, where release 1.1 returned SLVERR and zero
  data, and COMMIT needs FILL and TEST written (section 5.1).
