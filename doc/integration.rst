@@ -16,13 +16,16 @@ ports are given in the specification and the interface description, and only
 what the chip needs to place, supply, time and test the block is given here.
 
 This is the datasheet of release 1.2, which is release 1.1 with ECO 1, a
-solid fill mode, and of release 2.0, the 135 MHz grade. The ECO kept
-release 1.1's placement, pins, outline and clock tree, so the abstract, the
-supply, the pins, the resets and the modes are unchanged. Section 8 gives
-the change that software sees and every figure of this datasheet that
-moved, with the run that measured it. The grade has release 1.2's function,
-pins and outline at a core clock of 7.40 ns and takes the same place in the
-chip; section 9 gives what differs and its figures.
+solid fill mode, of release 2.1, the 135 MHz grade, and of release 2.2,
+the grade with ECO 2. ECO 1 kept release 1.1's placement, pins, outline and
+clock tree, so the abstract, the supply, the pins, the resets and the modes
+are unchanged. Section 8 gives the change that software sees and every
+figure of this datasheet that moved, with the run that measured it. The
+grade has release 1.2's function, pins and outline at a core clock of
+7.40 ns and takes the same place in the chip; section 9 gives what differs
+and its figures. ECO 2 adds a write lock and a revision field to the grade
+in metal alone; section 10 gives the register change, the software
+sequence, the masks that change and the spare cells that remain.
 
 Every figure names the run it comes from. Unless a table says otherwise, that
 is the run signoff-1.1: ``make signoff`` from a fresh clone with an empty
@@ -1062,3 +1065,85 @@ On a part that reads REV as 0, CTRL bit 1 is ignored and STATUS bit 10 reads
 LOCKED back after the lock write. REV does not tell release 1.2 from release
 2.1, which have the same registers and differ to software only in their clock
 rates (section 9).
+
+10.4 Masks and layout
+---------------------
+
+Release 2.2 keeps release 2.1's base layers: every cell, fill and tie
+stays in its place with its master, and the pins, pin order and outline
+are unchanged. The change is in metal and via masks alone. A layer-by-layer
+comparison of the final GDS files of releases 2.1 and 2.2
+(``make eco2-masks``, flattened shapes, run record-eco2b) is given below.
+Every layer that is not listed is identical, Activ, GatPoly, Cont,
+TopVia1 and TopMetal1 among them.
+
+=========  ===================  ============  ==============
+Layer      GDS layer/datatype   Shapes added  Shapes removed
+=========  ===================  ============  ==============
+Metal1     8/0                  36            24
+Via1       19/0                 36            24
+Metal2     10/0                 536           205
+Via2       29/0                 195           65
+Metal3     30/0                 390           152
+Via3       49/0                 44            19
+Metal4     50/0                 140           32
+Via4       66/0                 47            2
+Metal5     67/0                 73            3
+=========  ===================  ============  ==============
+
+A chip that takes release 2.2 in place of release 2.1 therefore needs new
+masks for Metal1 to Metal5 and Via1 to Via4 only. The hand-off views of
+release 2.2 (GDS, LEF, netlist, Liberty at slow and fast, SPEF and SDC)
+are written by ``make handoff`` beside those of releases 1.2 and 2.1, in
+``build/eco2/lfva/handoff``. The LEF's pins and outline are release 2.1's,
+which sign-off's frozen check holds.
+
+10.5 Spare cells that remain
+----------------------------
+
+ECO 2 uses twelve spare cells of groups lane0_g07, lane0_g09 and lane0_g10,
+one of them a spare flop, which joins the s_axi_aclk scan chain (326 flops,
+scan_in[0] to scan_out[0]). The spares that remain for later changes are
+listed below by region.
+
+================  ====  =====  =====  =====  ====
+Cell              ctl   lane0  lane1  lane2  All
+================  ====  =====  =====  =====  ====
+sg13g2_inv_1      16    26     28     28     98
+sg13g2_nand2_1    16    24     28     28     96
+sg13g2_nor2_1     16    26     28     28     98
+sg13g2_xor2_1     8     14     14     14     50
+sg13g2_mux2_1     8     11     14     14     47
+sg13g2_a21oi_1    8     14     14     14     50
+sg13g2_buf_2      8     14     14     14     50
+sg13g2_sdfrbp_1   16    27     28     28     99
+sg13g2_slgcp_1    8     14     14     14     50
+All               104   170    182    182    638
+================  ====  =====  =====  =====  ====
+
+A later change near the register block finds lane0_g10 nearly used (5
+free cells, no NAND or inverter left). Its nets are routed with blockages
+beside the trunk and every clock leaf but the one that a new flop joins,
+and judged by the arrival check against release 2.2's clock report.
+
+10.6 Figures against release 2.1
+--------------------------------
+
+The figures of release 2.2 (run record-eco2b) are those of release 2.1
+(section 9.5) but for the ones below.
+
+============================================  ================  ================
+Figure                                        Release 2.1       Release 2.2
+============================================  ================  ================
+Setup, shift mode at slow                     +1.027 ns         +1.005 ns
+Register inputs to registers at slow,         +1.604 ns         +1.195 ns
+s_axi_aclk at 14.80 ns
+Same at 17.02 ns                              +3.824 ns         +3.415 ns
+Power, all and clock network (sign-off)       36.644, 3.837 mW  36.648, 3.838 mW
+Clock arrival of the six sinks of             0.874 ns          0.892 to
+clknet_leaf_32_s_axi_aclk at slow                               0.893 ns
+Largest arrival change of any other start     -                 0.4 ps
+flop at slow
+Scan chain of s_axi_aclk                      325 flops         326 flops
+Free spare cells                              650               638
+============================================  ================  ================

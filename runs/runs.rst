@@ -37,6 +37,9 @@ signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,
 g135-rebuild   final   +0.392     0.000     +0.143     0         0        2,397,231
 signoff-2.1    final   +0.392     0.000     +0.143     0         0        2,397,231
 signoff-2.1b   final   +0.392     0.000     +0.143     0         0        2,397,231
+eco2-trials    eco2    +0.390     0.000     +0.143     0         0        2,397,231
+record-eco2    eco2    +0.390     0.000     +0.143     0         0        2,397,231
+record-eco2b   eco2    +0.390     0.000     +0.143     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -91,6 +94,15 @@ stopped during the grade's own steps. signoff-2.1b is the same make signoff
 in another fresh clone of 5244586, run in full: the same final DEFs and
 verdicts, and every step of the grade passed (``signoff-2.1.rst``).
 
+ECO 2 connects spare cells of release 2.1's routed database in metal alone
+(``eco2.rst``). eco2-trials holds its trials of the mapping, the blockages
+beside the clock leaves, the new flop's clock leaf and the equivalence
+reference, the row giving the kept layout; record-eco2 and record-eco2b
+signed that layout off with ``--record``, the second with the reference
+that sign-off's equivalence check decides. The rows give the flow's own
+report on the ECO's final layout. Its DRC column is the router's check of
+the whole layout after the ECO, with no blockage.
+
 2 Cells
 =======
 
@@ -109,6 +121,7 @@ first-tree  27,263       32,027  32,586  33,204  33,425
 1.2         27,587       -       -       -       33,482
 2.0         27,532       33,480  34,214  34,712  34,933
 2.1         27,542       33,548  34,377  34,551  34,711
+2.2         27,557       -       -       -       34,711
 ==========  ===========  ======  ======  ======  ======
 
 Placement adds tie cells, port buffers, the scan_en tree and the buffers
@@ -140,3 +153,8 @@ The rebuilt grade (row 2.1, run record-2.1) holds the same spare cells and
 ties. Its tree stage adds 829 cells net (the clock tree of 573 buffers with
 the macros' branch, the root buffer and the late gate's buffer, and
 repair), routing 174 and the ECO stage 160.
+
+Release 2.2 (row 2.2, run record-eco2b) keeps every cell of release 2.1 in
+its place, the 12 spare cells that ECO 2 connects included. Its
+synthesized count is that of sign-off's reference, the grade's synthesized
+netlist with those 12 cells and 3 tie cells added by the same change.

@@ -29,6 +29,21 @@ lfva_135,setup_slack_ns,0.535645
 lfva_135,synth_cells,27536
 lfva_135,timed_endpoints,14139
 lfva_135,wire_length_um,2.27799e+06
+lfva_135_eco2,bench_latency_cycles,9
+lfva_135_eco2,bench_pixel_rate_mps,135.135
+lfva_135_eco2,cell_area_um2,485229
+lfva_135_eco2,core_area_um2,2.39723e+06
+lfva_135_eco2,die_area_um2,2.48347e+06
+lfva_135_eco2,excepted_endpoints,4626
+lfva_135_eco2,exceptions,10
+lfva_135_eco2,hold_slack_ns,0.128929
+lfva_135_eco2,max_delays_ns,7.4
+lfva_135_eco2,period_ns,7.4
+lfva_135_eco2,power_mw,36.6485
+lfva_135_eco2,setup_slack_ns,0.535645
+lfva_135_eco2,synth_cells,27551
+lfva_135_eco2,timed_endpoints,14145
+lfva_135_eco2,wire_length_um,2.28066e+06
 lfva_eco1,bench_latency_cycles,9
 lfva_eco1,bench_pixel_rate_mps,117.509
 lfva_eco1,cell_area_um2,463998
