@@ -87,6 +87,8 @@ ECO2_LAYOUT_INPUTS = $(G135_BUILD)/final/lfva.def $(PROJECT)/eco/eco2_map.tcl \
                      $(G135_CONFIG) $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk $(FLOW_DIR)/stage_report.tcl \
                      $(TOOLS_DIR)/tools.mk
 
+# The hash holds the thread count, so any target that needs the layout,
+# run with another NUM_CORES, builds it again.
 $(ECO2_STAMPS)/layout.hash: FORCE | $(G135_BUILD)/stamps/final.done
 	@mkdir -p $(ECO2_STAMPS)
 	$(call content_hash,eco2,$(ECO2_LAYOUT_INPUTS),$(NUM_CORES))

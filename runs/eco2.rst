@@ -124,8 +124,15 @@ of section 4 and wrote ECO 2's rows of ``runs/signoff.csv``; its verdict
 was SIGNOFF PASS lfva_135_eco2, 31 checks passed, the 20 faults among them.
 
 The project's checks ran on the same layout on the parasitics of run
-record-eco2 (``make eco2-checks``; all passed), and the final equivalence,
-the register paths and the mask comparison on the final files. Sign-off's
+record-eco2 (``make eco2-checks``; all passed). On the parasitics of run
+record-eco2b the final equivalence gave EQUIVALENT, and ``make
+eco2-reports`` (register paths, changed masks, clock tree, IR estimate,
+hand-off views written and read back, capture timing) and ``make
+eco2-summary`` ended without error. Every rebuild of the layout at eight
+threads in the course of this work gave the same final DEF md5. One
+rebuild at four threads, made when the equivalence target was run with
+NUM_CORES = 4, is not kept: the stage's hash holds the thread count, so a
+target of ECO 2 run with another count builds the layout again. Sign-off's
 figures against release 2.1's (run signoff-2.1b) are below.
 
 ============================================  ================  ================
