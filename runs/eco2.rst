@@ -155,3 +155,24 @@ Nothing was left unchecked by these runs but what every run of the grade
 leaves (density, the macros' inside, one RC set). The release run, a
 clean ``make signoff`` of the four configurations from a fresh clone, has
 not been made, so ``make signoff``'s run time is not measured.
+
+6 Two sign-off runs side by side
+================================
+
+``make signoff`` now runs its sign-offs in two lanes of seven threads
+each. Run lanes-2.2 tried the two longest of them side by side on the
+release commit 971067a and the layouts of this work: the grade
+(``signoff/lfva_135.toml``, with the fault sram_lead_late_macro now
+timed on the layout) and ECO 2, each at ``-j 7``, from 09:31 UTC. Both
+ended with SIGNOFF PASS, the grade with 32 checks (14 of 14 faults, the
+record within its bounds) in 63 minutes and ECO 2 with 32 checks (20 of
+20 faults, the record compared with ``runs/signoff.csv``) in 68 minutes.
+Alone at ten to twelve threads they had taken 53 and 64 minutes. The
+machine's memory in use peaked at 22.0 GB of 47 GB, sampled each minute.
+
+From these times, and from those of run signoff-2.1b slowed by the same
+factors (1.06 to 1.19), the release lane of make signoff (ECO 2's run,
+release 1.1's run and steps, ECO 1's run and steps) is expected to take
+about 3.3 hours and the grade's lane (its run and steps, then ECO 2's
+steps) about 2.6 hours. With the builds, make signoff should end in about
+3.4 hours against the target of 4.5. The release run will measure it.
