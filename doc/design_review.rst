@@ -383,31 +383,37 @@ G24   A locked write to a staged register must      serious   The staged hit is 
                                                                                                             eco2_lock_core_reset,
                                                                                                             eco2_lock_refused_write,
                                                                                                             eco2_rev_wrong
+                                                                                                            (runs record-eco2b,
+                                                                                                            signoff-2.2)
 G25   A metal-only change must leave every cell of  serious   Spare cells are connected in place, and no    Sign-off frozen (base_layers),
       release 2.1 in place, fill and ties                     cell is added, removed, moved or resized      goals on cells added, removed,
       included, so that the grade's base masks                (ECO 2, section 3).                           resized and moved, make
-      take the change.                                                                                      eco2-masks
+      take the change.                                                                                      eco2-masks (runs record-eco2b,
+                                                                                                            signoff-2.2)
 G26   A new flop's clock pin and wire move the      serious   The leaf is chosen by a calculation that      eco2_clock_tap.py, make
       other sinks of its leaf, and new wires                  counts the leaf routed again, and the new     eco2-check-arrival against the
       crossing or beside clock wires move the                 wires are routed with blockages beside the    grade's clock report
-      sinks below them.                                       trunk and every other leaf (ECO 2, sections
-                                                              3 and 4).
+      sinks below them.                                       trunk and every other leaf (ECO 2, sections   (runs record-eco2b,
+                                                              3 and 4).                                     signoff-2.2)
 G27   A spare flop taken into use must be on a      minor     The floorplan, scan and spare checks read     make eco2-check-floorplan,
       scan chain and counted as a functional flop,            the list of used spares (SPARES_USED).        eco2-check-scan, eco2-check-
-      and the spare checks must tell used from                                                              spares
-      free cells.
+      and the spare checks must tell used from                                                              spares (runs record-eco2b,
+      free cells.                                                                                           signoff-2.2)
 G28   ECO 2's sources must not disturb the copy     serious   make eco2-source builds build/eco2/src from   The grade's final DEF md5 in
-      from which release 2.1 and ECO 1 build.                 the committed sources with both patches.      make signoff
+      from which release 2.1 and ECO 1 build.                 the committed sources with both patches.      make signoff (run signoff-2.2)
 G29   Spare cells hold no antenna diode.            minor     None added. A violating net would take a      Sign-off antenna, the router's
                                                               jumper to a higher layer.                     check in make eco2
+                                                                                                            (runs record-eco2b,
+                                                                                                            signoff-2.2)
 G30   Release 2.1's mutant 5 (bit 2 of ~raise in    minor     A directed test in the framing run clears     Fault eco2_framing_pending,
       u_settings stuck at 1) survived.                        FRAMING after a framing event with the core   sign-off mutants (30 of 30)
-                                                              running, by a write and by s_axi_aresetn
-                                                              alone, and checks that it stays clear.
+                                                              running, by a write and by s_axi_aresetn      (runs record-eco2b,
+                                                              alone, and checks that it stays clear.        signoff-2.2)
 G31   The fault sram_lead_late_macro did not fail   minor     Its load is found by timing the layout, to a  Faults sram_lead_late_macro of
       on a layout whose macro clock buffer was a              lead 0.10 ns below the bound.                 lfva_135 and lfva_135_eco2
-      buf_8.
+      buf_8.                                                                                                (runs record-eco2b,
+                                                                                                            lanes-2.2, signoff-2.2)
 G32   A fresh synthesis of the patched RTL left 34  minor     The reference is the grade's synthesized      Sign-off equiv
-      points of lane 2's blend undecided in sign-             netlist with the same change
-      off's equivalence check.                                (eco/eco2_netlist.tcl).
+      points of lane 2's blend undecided in sign-             netlist with the same change                  (runs record-eco2b,
+      off's equivalence check.                                (eco/eco2_netlist.tcl).                       signoff-2.2)
 ====  ============================================  ========  ============================================  ==============================

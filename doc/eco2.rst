@@ -169,7 +169,7 @@ violation on the changed nets, so no jumper was needed.
 
 The changed nets are drawn below over Metal1, in the part of lane 0's band
 from 480 to 1100 um in x and 380 to 580 um in y (``make eco2-picture``, from
-the final DEF of run record-eco2b). Group lane0_g10 lies at the right,
+the final DEF of runs record-eco2b and signoff-2.2). Group lane0_g10 lies at the right,
 beside the register block's write decode, lane0_g09 in the middle and
 lane0_g07 at the left end of the long INFO read net.
 
@@ -216,7 +216,7 @@ resistance. The new flop's clock arrives at 0.893 ns at slow, with the
 leaf's other sinks (0.892 to 0.893 ns). The leaf's sinks keep their setup
 and hold slack, the register clock's skew stays at 0.038 ns at slow and
 0.020 ns at fast, and no pin exceeds sign-off's clock slew limit (the
-electrical and clocks items of run record-eco2b).
+electrical and clocks items of runs record-eco2b and signoff-2.2).
 
 Every other start flop of clk and s_axi_aclk moved by -0.3 to +0.4 ps at
 slow (``make eco2-check-arrival``, limit 10 ps). clk skew stays at
@@ -227,8 +227,9 @@ clock trees keep their 585 cells, since ECO 2 adds no clk sink.
 ========================
 
 The table gives release 2.1 (run signoff-2.1b) against ECO 2 (run
-record-eco2b, on the final DEF with md5 0bf0f1a6...), by sign-off unless
-a project report is named.
+record-eco2b, on the final DEF with md5 0bf0f1a6..., and the release run
+signoff-2.2, which rebuilt that DEF byte for byte and gave the same
+figures), by sign-off unless a project report is named.
 
 ============================================  ================  ================
 Figure                                        Release 2.1       ECO 2

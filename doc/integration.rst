@@ -1073,7 +1073,8 @@ Release 2.2 keeps release 2.1's base layers: every cell, fill and tie
 stays in its place with its master, and the pins, pin order and outline
 are unchanged. The change is in metal and via masks alone. A layer-by-layer
 comparison of the final GDS files of releases 2.1 and 2.2
-(``make eco2-masks``, flattened shapes, run record-eco2b) is given below.
+(``make eco2-masks``, flattened shapes, runs record-eco2b and
+signoff-2.2) is given below.
 Every layer that is not listed is identical, Activ, GatPoly, Cont,
 TopVia1 and TopMetal1 among them.
 
@@ -1129,7 +1130,7 @@ and judged by the arrival check against release 2.2's clock report.
 10.6 Figures against release 2.1
 --------------------------------
 
-The figures of release 2.2 (run record-eco2b) are those of release 2.1
+The figures of release 2.2 (runs record-eco2b and signoff-2.2) are those of release 2.1
 (section 9.5) but for the ones below.
 
 ============================================  ================  ================

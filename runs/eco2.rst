@@ -153,8 +153,8 @@ Mutants caught                                29 of 30          30 of 30
 
 Nothing was left unchecked by these runs but what every run of the grade
 leaves (density, the macros' inside, one RC set). The release run, a
-clean ``make signoff`` of the four configurations from a fresh clone, has
-not been made, so ``make signoff``'s run time is not measured.
+clean ``make signoff`` of the four configurations from a fresh clone, is
+run signoff-2.2 (section 7).
 
 6 Two sign-off runs side by side
 ================================
@@ -175,4 +175,123 @@ factors (1.06 to 1.19), the release lane of make signoff (ECO 2's run,
 release 1.1's run and steps, ECO 1's run and steps) is expected to take
 about 3.3 hours and the grade's lane (its run and steps, then ECO 2's
 steps) about 2.6 hours. With the builds, make signoff should end in about
-3.4 hours against the target of 4.5. The release run will measure it.
+3.4 hours against the target of 4.5. The release run took 3.25 hours
+(section 7).
+
+7 Release run signoff-2.2
+=========================
+
+Run signoff-2.2 is ``make signoff`` in a fresh clone of the release
+commit 971067a with an empty build folder and the defaults (eight threads
+for the layout flow, two lanes of seven threads for the sign-off command).
+It started at 10:54 UTC and ended at 14:09, 195 minutes later (3.25 hours,
+against the target of 4.5). The builds of release 1.1, ECO 1, the grade
+and ECO 2 took the first three minutes; the lanes then ran side by side:
+
+======================================  ==============  ==============
+Step                                    Lane            Ended (UTC)
+======================================  ==============  ==============
+Sign-off of lfva_135 (the grade)        grade           11:56, 59 min
+Sign-off of lfva_135_eco2 (ECO 2)       release         12:03, 66 min
+Sign-off of lfva (release 1.1)          release         12:35, 32 min
+Release 1.1's own steps                 release         12:43
+The grade's own steps                   grade           12:43
+Sign-off of lfva_eco1 (ECO 1)           release         13:36, 53 min
+ECO 2's own steps                       grade           13:43
+ECO 1's own steps                       release         14:09
+======================================  ==============  ==============
+
+The machine's memory in use peaked at 19.7 GB of 47 GB (sampled each
+minute), and the cache folder kept at least 25 GB free.
+
+The four final DEFs came out identical byte for byte to those of run
+signoff-2.1b and of this work: release 1.1 md5 44e71b4c..., ECO 1
+4ee309c4..., the grade 1a412a21... and ECO 2 0bf0f1a6... (runs
+record-eco2 and record-eco2b). The final GDS files differ from those of
+the development build only in the dates that the library's and each
+structure's header records hold (BGNLIB and BGNSTR, compared record by
+record for all four: 1 and 214 records each, every other record equal),
+so sign-off's hash of ECO 2's GDS differs from record-eco2b's.
+The verdicts and the own steps, as the run's log gives them:
+
+.. code-block:: text
+
+   === checks passed
+   === equivalence-final passed
+   === formal passed
+   === reports passed
+   === summary passed
+   === eco1-checks FAILED
+   === eco1-equivalence-final passed
+   === eco1-reports passed
+   === eco1-summary passed
+   === g135-checks passed
+   === g135-equivalence-final passed
+   === g135-reports passed
+   === g135-summary passed
+   === eco2-checks passed
+   === eco2-equivalence-final passed
+   === eco2-reports passed
+   === eco2-summary passed
+   build/checks/signoff.log:SIGNOFF PASS lfva: 31 passed; not applicable: frozen, rebuilt, levels
+   build/checks/eco1/signoff.log:SIGNOFF PASS lfva_eco1: 32 passed; not applicable: rebuilt, levels
+   build/checks/lfva_135/signoff.log:SIGNOFF PASS lfva_135: 32 passed; not applicable: rebuilt, levels
+   build/checks/lfva_135_eco2/signoff.log:SIGNOFF PASS lfva_135_eco2: 32 passed; not applicable: rebuilt, levels
+
+eco1-checks failed on its arrival check alone (42.0 ps against 10 ps,
+release 1.2's listed miss, as in runs signoff-1.2 to signoff-2.1b), so
+make signoff ended with exit status 2. Every other step passed. The
+project's figures of every configuration (each ``FIGURE`` line of the
+checks and reports logs) are the same as those of run signoff-2.1b for
+release 1.1, ECO 1 and the grade, and as those of the development build
+for ECO 2 (record-eco2b's layout), so the figures of section 5 and of the
+document stand for this run too. ECO 2's sign-off report, with its notes
+left out:
+
+.. code-block:: text
+
+   signoff 1.6d: lfva_135_eco2 (block, ihp-sg13g2); logs in build/signoff/lfva_135_eco2
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  crossings    9 of 9 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 119 s
+   PASS  frozen       5 of 5 items passed, 136 s
+   PASS  antenna      1 of 1 items passed, 171 s
+   PASS  macros       7 of 7 items passed, 171 s
+   PASS  placement    3 of 3 items passed, 180 s
+   PASS  parasitics   3 of 3 items passed, 199 s
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  corners      12 of 12 items passed, 200 s
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 287 s
+   PASS  exceptions   3 of 3 items passed, 375 s
+   PASS  clocks       16 of 16 items passed, 375 s
+   PASS  constrained  19 of 19 items passed, 375 s
+   PASS  sdc          23 of 23 items passed, 376 s
+   PASS  routing      6 of 6 items passed, 395 s
+   PASS  power        4 of 4 items passed, 430 s
+   PASS  bench        16 of 16 items passed, 499 s
+   PASS  lvs          10 of 10 items passed, 520 s
+   PASS  rtl          7 of 7 items passed, 600 s
+   PASS  gatesim      24 of 24 items passed, 624 s
+   PASS  ir           2 of 2 items passed, 653 s
+   PASS  mutants      2 of 2 items passed, 809 s
+   PASS  drc          3 of 3 items passed, 1565 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       20 of 20 items passed, 2386 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pixel_rate_mps=135.13 bench_latency_cycles=9 synth_cells=27551 die_area_um2=2.4835e+06 core_area_um2=2.3972e+06 cell_area_um2=4.8523e+05 wire_length_um=2.2807e+06 power_mw=36.648 period_ns=7.4 setup_slack_ns=0.53565 hold_slack_ns=0.12893 timed_endpoints=14145 exceptions=10 excepted_endpoints=4626 max_delays_ns=7.4
+   SIGNOFF PASS lfva_135_eco2: 32 passed; not applicable: rebuilt, levels
+
+The record item compared the run's figures with ECO 2's rows of
+``runs/signoff.csv`` (written by run record-eco2b) and passed. Its notes
+name what the run left unchecked, as in every run of the grade: density,
+the macros' inside (black boxes), one RC set, 509 of 10,354 compare
+points of the rtl check resting on random cycles, and the survivor 108
+(``u_strobes.release_words_q``). The two sign-offs of the grade's lane and
+ECO 2's took 59 and 66 minutes here, against 63 and 68 in run lanes-2.2.

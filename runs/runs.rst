@@ -40,6 +40,7 @@ signoff-2.1b   final   +0.392     0.000     +0.143     0         0        2,397,
 eco2-trials    eco2    +0.390     0.000     +0.143     0         0        2,397,231
 record-eco2    eco2    +0.390     0.000     +0.143     0         0        2,397,231
 record-eco2b   eco2    +0.390     0.000     +0.143     0         0        2,397,231
+signoff-2.2    eco2    +0.390     0.000     +0.143     0         0        2,397,231
 =============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -102,6 +103,11 @@ signed that layout off with ``--record``, the second with the reference
 that sign-off's equivalence check decides. The rows give the flow's own
 report on the ECO's final layout. Its DRC column is the router's check of
 the whole layout after the ECO, with no blockage.
+
+signoff-2.2 is ``make signoff`` from a fresh clone of the release commit
+971067a: it rebuilt release 1.1, ECO 1, the grade and ECO 2 with the same
+four final DEFs as runs signoff-2.1b and record-eco2b and gave SIGNOFF
+PASS for all four configurations in 195 minutes (``eco2.rst``, section 7).
 
 2 Cells
 =======
