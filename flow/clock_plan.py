@@ -18,15 +18,33 @@ clock wire values, and a cluster's wire by a Steiner estimate.
 
 import bisect
 import math
+import os
 import re
 import sys
 
 # Outline of the frozen floorplan (specification, Floorplan), in um from
-# the die's origin
+# the die's origin. A configuration with an outline of its own gives it
+# in the flow's settings CORE_AREA and LFVA_CONTROL_STRIP, which the make
+# targets pass on; the lane columns share what the strip leaves.
 CORE_X = 10.08
 CORE_Y = 11.34
 CONTROL_STRIP = 400.0
 COLUMN = 897.87
+
+
+def outline_from_settings():
+    """Returns the core's west edge, the strip and the column width."""
+    core = os.environ.get("CORE_AREA", "").split()
+    strip = os.environ.get("LFVA_CONTROL_STRIP", "")
+    if not core and not strip:
+        return CORE_X, CONTROL_STRIP, COLUMN
+    try:
+        x0, _, x1, _ = (float(value) for value in core)
+        strip = float(strip)
+    except ValueError:
+        fail(f"CORE_AREA '{os.environ.get('CORE_AREA')}' and LFVA_CONTROL_STRIP '{strip}' "
+             "are not an outline")
+    return x0, strip, (x1 - x0 - strip) / 3.0
 
 # Clock wire of the flow's estimates (platform setRC.tcl, set_wire_rc -clock)
 WIRE_OHM_PER_UM = 2.48603
@@ -136,10 +154,11 @@ def pin_cap(body, pin):
 # ----------------------------------------------------------------------
 
 def region_of(x):
-    core_x = x - CORE_X
-    if core_x < CONTROL_STRIP:
+    core_left, strip, column = outline_from_settings()
+    core_x = x - core_left
+    if core_x < strip:
         return "control strip"
-    return f"lane {min(2, int((core_x - CONTROL_STRIP) // COLUMN))} column"
+    return f"lane {min(2, int((core_x - strip) // column))} column"
 
 
 def local_counts(sinks):

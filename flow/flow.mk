@@ -108,7 +108,7 @@ PLACE_INPUTS = $(LFVA_BUILD)/floorplan/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR
                $(FLOW_DIR)/pins.tcl $(LFVA_PIN_TABLE) $(FLOW_DIR)/global_place_post.tcl \
                $(FLOW_DIR)/reset_tree.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/picture.tcl \
                $(wildcard $(PROJECT)/constraints/*.sdc) \
-               $(LFVA_CONFIG)
+               $(LFVA_PLACE_SCRIPTS) $(LFVA_CONFIG)
 
 $(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
 	$(call content_hash,place,$(PLACE_INPUTS),$(NUM_CORES))

@@ -2,13 +2,15 @@
 # floorplan_check.tcl  Placed design against the floorplan and scan plan
 # ======================================================================
 
-# Targets
+# Targets of the frozen outline. A configuration whose outline departs
+# from it gives its own figures in its flow settings, read below.
 set util_min      50.0
 set util_max      58.0
 set util_start    53
 set util_band     0.5
 set aspect        4.0
 set aspect_band   0.01
+set aspect_of     core
 set macro_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_count   6
 set chain_count   8
@@ -18,6 +20,28 @@ set scan_clocks   {clk s_axi_aclk}
 set check    floorplan_check
 set failures {}
 source [file join [file dirname [info script]] layout_session.tcl]
+
+# Each figure is taken from the flow settings where they set it, and the
+# frozen outline's figure above stands otherwise.
+foreach {variable setting} {util_min LFVA_CHECK_UTIL_MIN util_max LFVA_CHECK_UTIL_MAX
+                            util_start LFVA_CHECK_UTIL_START util_band LFVA_CHECK_UTIL_BAND
+                            aspect LFVA_ASPECT aspect_band LFVA_CHECK_ASPECT_BAND} {
+  set value [flow_setting $setting 0]
+  if {$value eq ""} {
+    continue
+  }
+  if {![string is double -strict $value]} {
+    fail_now "$setting = '$value' in the flow settings is not a number"
+  }
+  set $variable $value
+}
+set value [flow_setting LFVA_CHECK_ASPECT_OF 0]
+if {$value ne ""} {
+  if {$value ni {core die}} {
+    fail_now "LFVA_CHECK_ASPECT_OF = '$value' in the flow settings is neither core nor die"
+  }
+  set aspect_of $value
+}
 
 proc item {name ok detail} {
   global failures
@@ -303,9 +327,10 @@ item die_outline [same_box $die $die_setting] \
 item core_outline [same_box $core $core_setting] \
   "core [box_text $core], CORE_AREA '$core_setting'"
 
-set core_aspect [expr {double([$core dx]) / [$core dy]}]
-item aspect [expr {abs($core_aspect - $aspect) <= $aspect * $aspect_band}] \
-  [format "core %.3f:1, wanted %.1f:1 within %.0f%%" $core_aspect $aspect [expr {100 * $aspect_band}]]
+set aspect_box [expr {$aspect_of eq "die" ? $die : $core}]
+set box_aspect [expr {double([$aspect_box dx]) / [$aspect_box dy]}]
+item aspect [expr {abs($box_aspect - $aspect) <= $aspect * $aspect_band}] \
+  [format "$aspect_of %.3f:1, wanted %.1f:1 within %.0f%%" $box_aspect $aspect [expr {100 * $aspect_band}]]
 
 # The floorplan's utilization is that of the synthesized netlist, before
 # scan flops, taps and the flow's buffers, with the macros counted.
