@@ -23,6 +23,7 @@ include flow/ir.mk
 include eco/eco1.mk
 include flow/lfva135.mk
 include eco/eco2.mk
+include flow/compact.mk
 
 .PHONY: help cases check-cases function early ci signoff reports summary capture-timing picture clean
 
@@ -34,7 +35,7 @@ help:
 	@echo "synth ... final    layout stages synth, floorplan, place, cts, route, eco, final"
 	@echo "early              constraints and taps on the placed layout"
 	@echo "ci                 what CI runs on every landing"
-	@echo "signoff            clean builds to GDS, the four sign-off runs in two lanes, own checks,"
+	@echo "signoff            clean builds to GDS, the five sign-off runs in three lanes, own checks,"
 	@echo "                   final equivalence, proofs and the run record's reports"
 	@echo "handoff            GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "handoff-readback   the hand-off views read back against the final layout"
@@ -55,6 +56,11 @@ help:
 	@echo "eco2               ECO 2 in metal alone on the grade's routed database, to the final GDS"
 	@echo "eco2-function      sign-off function checks of ECO 2's patched copy"
 	@echo "eco2-checks        the project's checks on ECO 2's layout"
+	@echo "compact-synth ... compact-final  the compact derivative's layout stages, in build/compact"
+	@echo "compact-checks     the project's checks on the compact derivative's layout"
+	@echo "compact-function   sign-off's lock, design and bench checks of the compact derivative"
+	@echo "compact-reports    clock tree, IR estimate, hand-off read-back, capture timing and outline figures"
+	@echo "compact-picture    the compact derivative's layout picture, doc/compact_layout.png"
 
 # ----------------------------------------------------------------------
 # Reference model and cases
@@ -96,7 +102,9 @@ early: place
 # ----------------------------------------------------------------------
 
 CI_STEPS = check-cases function formal place equivalence early ci-floorplan eco1-function \
-           g135-function g135-place g135-ci-floorplan g135-equivalence g135-early eco2-function
+           g135-function g135-place g135-ci-floorplan g135-equivalence g135-early eco2-function \
+           compact-function compact-place compact-ci-floorplan compact-equivalence compact-early \
+           compact-fault-patches-check
 
 ci:
 	@mkdir -p build; passed=0; failed=0; : > build/ci.log; \
@@ -119,12 +127,14 @@ ci-floorplan: place
 # The sign-off command's run is followed by the project's own checks,
 # the equivalence of the final netlist, and the figures of the run record.
 # Each step's log is kept in build/checks (release 1.1), build/checks/eco1,
-# build/checks/lfva_135 and build/checks/lfva_135_eco2, and every step runs
-# even when one before it fails.
+# build/checks/lfva_135, build/checks/lfva_135_eco2 and
+# build/checks/lfva_compact, and every step runs even when one before it
+# fails.
 SIGNOFF_STEPS      = checks equivalence-final formal reports summary
 ECO1_SIGNOFF_STEPS = eco1-checks eco1-equivalence-final eco1-reports eco1-summary
 G135_SIGNOFF_STEPS = g135-checks g135-equivalence-final g135-reports g135-summary
 ECO2_SIGNOFF_STEPS = eco2-checks eco2-equivalence-final eco2-reports eco2-summary
+CPT_SIGNOFF_STEPS  = compact-checks compact-equivalence-final compact-reports compact-summary
 
 # Figures for the run record and the integration notes, from the final
 # layout and the sign-off run's power and parasitics
@@ -160,7 +170,7 @@ LOCKED_STEPS = eco1-equivalence-final g135-equivalence-final g135-reports
 
 define signoff_steps
 	for step in $(1); do \
-	    name=$${step#eco1-}; name=$${name#g135-}; log=$(2)/$${name#eco2-}.log; \
+	    name=$${step#eco1-}; name=$${name#g135-}; name=$${name#compact-}; log=$(2)/$${name#eco2-}.log; \
 	    lock=; case " $(LOCKED_STEPS) " in *" $$step "*) lock="flock $(STAMP_LOCK)";; esac; \
 	    $$lock $(MAKE) --no-print-directory -k $$step 2>&1 | tee $$log; \
 	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "=== $$step passed"; \
@@ -175,14 +185,16 @@ define signoff_run
 endef
 
 # The layouts are built one after another at the thread count that their
-# stages' hashes hold. Then two lanes of sign-off runs go side by side at
-# LANE_JOBS threads each. ECO 2's checks compare its clock arrivals with
-# the grade's clock report, so they wait for the grade's checks and for
-# ECO 2's sign-off run, whose end the release lane marks.
-LANE_JOBS  ?= 7
+# stages' hashes hold. Then three lanes of sign-off runs go side by side
+# at LANE_JOBS threads each: releases 1.1 and 1.2 with ECO 2's run, the
+# grade with ECO 2's own steps, and the compact derivative. ECO 2's
+# checks compare its clock arrivals with the grade's clock report, so they
+# wait for the grade's checks and for ECO 2's sign-off run, whose end the
+# release lane marks.
+LANE_JOBS  ?= 5
 ECO2_MARK   = build/checks/lfva_135_eco2/signoff.done
 
-.PHONY: signoff-release-lane signoff-grade-lane
+.PHONY: signoff-release-lane signoff-grade-lane signoff-compact-lane
 signoff-release-lane:
 	@failed=0; \
 	$(call signoff_run,$(ECO2_CONFIG),lfva_135_eco2,build/checks/lfva_135_eco2); \
@@ -201,21 +213,30 @@ signoff-grade-lane:
 	$(call signoff_steps,$(ECO2_SIGNOFF_STEPS),build/checks/lfva_135_eco2); \
 	test $$failed -eq 0
 
+signoff-compact-lane:
+	@failed=0; \
+	$(call signoff_run,$(CPT_SIGNOFF),lfva_compact,build/checks/lfva_compact); \
+	$(call signoff_steps,$(CPT_SIGNOFF_STEPS),build/checks/lfva_compact); \
+	test $$failed -eq 0
+
 signoff:
-	rm -rf build/lfva build/eco1 build/lfva135 build/eco2 build/signoff build/checks build/capture \
-	    build/capture_eco1 build/capture_135 build/capture_eco2
+	rm -rf build/lfva build/eco1 build/lfva135 build/eco2 build/compact build/signoff build/checks build/capture \
+	    build/capture_eco1 build/capture_135 build/capture_eco2 build/capture_compact
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco1-source eco1
 	$(MAKE) --no-print-directory g135-final
 	$(MAKE) --no-print-directory eco2-source eco2-synth eco2
-	mkdir -p build/checks/eco1 build/checks/lfva_135 build/checks/lfva_135_eco2
+	$(MAKE) --no-print-directory compact-final
+	mkdir -p build/checks/eco1 build/checks/lfva_135 build/checks/lfva_135_eco2 build/checks/lfva_compact
 	$(MAKE) --no-print-directory signoff-grade-lane > build/checks/grade_lane.log 2>&1 & grade=$$!; \
+	    $(MAKE) --no-print-directory signoff-compact-lane > build/checks/compact_lane.log 2>&1 & compact=$$!; \
 	    $(MAKE) --no-print-directory signoff-release-lane > build/checks/release_lane.log 2>&1; release=$$?; \
-	    wait $$grade; grade=$$?; \
-	    grep -h "^=== " build/checks/release_lane.log build/checks/grade_lane.log; \
+	    wait $$grade; grade=$$?; wait $$compact; compact=$$?; \
+	    grep -h "^=== " build/checks/release_lane.log build/checks/grade_lane.log build/checks/compact_lane.log; \
 	    grep -H "^SIGNOFF" build/checks/signoff.log build/checks/eco1/signoff.log \
-	        build/checks/lfva_135/signoff.log build/checks/lfva_135_eco2/signoff.log; \
-	    test $$release -eq 0 -a $$grade -eq 0
+	        build/checks/lfva_135/signoff.log build/checks/lfva_135_eco2/signoff.log \
+	        build/checks/lfva_compact/signoff.log; \
+	    test $$release -eq 0 -a $$grade -eq 0 -a $$compact -eq 0
 
 # ----------------------------------------------------------------------
 # Layout picture of the README

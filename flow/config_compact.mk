@@ -1,0 +1,124 @@
+# ======================================================================
+# config_compact.mk  Settings of the compact derivative, by stage
+# ======================================================================
+
+# The compact derivative is release 2.2's function (the sources with ECO
+# 1's and ECO 2's patches, the copy that compact-source makes) built
+# afresh from synthesis to GDS at the specification's clocks, in an
+# outline smaller than the frozen one. The outline's derivation is in the
+# derivative's document, section 2; the grade's settings that it keeps
+# are the grade's document's.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+# The specification's mode files, constraints/lfva_func.sdc (clk 8.51 ns,
+# s_axi_aclk 17.02 ns) and lfva_shift.sdc (40 ns)
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/build/compact/src/rtl/*.v))
+LFVA_SDC_NAME        = lfva
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Die of 2,756.16 x 687.96 um, 1,896,128 um2, 4.006:1, with a core of
+# 2,742.24 x 680.40 um (5,713 sites, 180 rows). The core's margins are
+# one row (3.78 um) north and south and eight sites (3.84 um) west, which
+# hold the pins' 0.72 um shapes, and 10.08 um east, where lane 2's pixel
+# pins need eight slots beside the macros' halo. The two macro rows take
+# 382.68 um of the core's height and leave a band of 297.72 um between
+# the macros (277.72 um of rows after the halos). The control strip is
+# 268.80 um wide and each lane column 824.48 um, a macro of 784.48 um
+# with its halos and 20 um of channel, which holds a lane's eight pixel
+# pins on the south edge at four tracks apart.
+export DIE_AREA           = 0 0 2756.16 687.96
+export CORE_AREA          = 3.84 3.78 2746.08 684.18
+export LFVA_CONTROL_STRIP = 268.80
+export LFVA_CORE_MARGIN   = 3.78
+
+# TopMetal1 straps at release 1.2's pitch of 75.6 um from 9.6 um inside
+# the core's west edge, so that a strap pair crosses the rails east of
+# lane 2's macros, and via stacks two columns wide, which leave Metal2 to
+# Metal5 tracks free inside each strap's width; the band's congestion in
+# the first trials lay on the strap columns (the derivative's trial
+# record, trials C2 to C6)
+export LFVA_STRAP_PITCH       = 75.6
+export LFVA_STRAP_OFFSET      = 9.6
+export LFVA_STRAP_VIA_COLUMNS = 2
+
+# The derivative's own utilization targets, with the macros counted: 68%
+# at the floorplan (the synthesized netlist in the core) within 1%, and
+# 65 to 78% after repair. The specification's 53% start and 50 to 58%
+# stay the rules of the frozen outline.
+export LFVA_UTILIZATION       = 0.68
+export LFVA_CHECK_UTIL_START  = 68
+export LFVA_CHECK_UTIL_BAND   = 1.0
+export LFVA_CHECK_UTIL_MIN    = 65.0
+export LFVA_CHECK_UTIL_MAX    = 78.0
+
+# 4:1 on the die within 5% (3.8 to 4.2)
+export LFVA_ASPECT            = 4.0
+export LFVA_CHECK_ASPECT_BAND = 0.05
+export LFVA_CHECK_ASPECT_OF   = die
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The capture registers in three rows (11.34 um) along their macro's pin
+# edge, where release 1.2 gives them 30 um: the placer closes a capture
+# band to all other cells, and 64 scan flops need about 1,075 um of row,
+# of the 3 x 784 um that three rows give. Then every cell is held in
+# its unit's part of the floorplan for global placement, each lane in its
+# column and the other units in the control strip, and the regions are
+# dropped after it (flow/unit_regions.tcl, unit_regions_drop.tcl). A cell
+# without a unit's name takes the unit of most of its neighbours on nets
+# of up to 16 pins. The channels and a margin of 20 um along the strip's
+# die edges stay free for the ports' buffers. The scripts are named in
+# LFVA_PLACE_SCRIPTS, so that the placement's hash holds them.
+export LFVA_CAPTURE_BAND            = 11.34
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/unit_regions.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/unit_regions.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/unit_regions_drop.tcl
+export LFVA_UNIT_NET_PINS           = 16
+export LFVA_UNIT_MARGIN             = 20
+LFVA_PLACE_SCRIPTS                  = $(FLOW_DIR)/unit_regions.tcl $(FLOW_DIR)/unit_regions_drop.tcl
+
+# The reset trees and the spare cells join the globally placed cells, as
+# in the grade (flow/global_place_post.tcl, which unit_regions_drop.tcl
+# runs).
+export LFVA_RESET_TREE       = 1
+
+# Spare groups of the grade: 13 cells at a pitch of 220 um
+export LFVA_SPARE_PREFIX = spare_
+export LFVA_SPARE_PITCH  = 220
+export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 \
+                           sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_buf_2 1 sg13g2_sdfrbp_1 2 \
+                           sg13g2_slgcp_1 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The grade's tree: built without the data paths, a buffer at the root,
+# late gates fed from earlier taps, double spacing on the trunk, and the
+# lead placed within 0.03 ns of 0.80 ns
+export LFVA_SRAM_LEAD         = 0.80
+export LFVA_SRAM_LEAD_RANGE   = 0.03
+LFVA_CTS_TIMING               = 0
+export LFVA_TREE_ROOT_DELAY   = sg13g2_buf_4
+export LFVA_LATE_GATES        = 1
+export LFVA_LATE_GATE_CLOCK   = clk
+export LFVA_LATE_GATE_MARGIN  = 0.05
+export LFVA_LATE_GATE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export LFVA_TRUNK_SPACING     = *2
+export LFVA_KEEP_PORT_BUFFERS = 1
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+# Setup target of 0 ns at slow, with 0.2 ns for sign-off's parasitics
+export LFVA_ECO_SETUP_MARGIN = 0.2
