@@ -102,18 +102,37 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # Clock tree
 # ----------------------------------------------------------------------
 
-# The grade's tree: built without the data paths, a buffer at the root,
-# late gates fed from earlier taps, double spacing on the trunk, and the
-# lead placed within 0.03 ns of 0.80 ns
+# Release 1.1's tree (built with the data paths in view, at the
+# specification's slew aim of 0.18 ns), with the grade's late gates, lead
+# placement within 0.03 ns of 0.80 ns and trunk rule, and the early
+# leaves delayed. The grade's tree (built without the data paths, a
+# buffer at the root) took 3.71 mW in the clock network by sign-off's
+# power item in this outline, over the goal of 3.4 mW, and at the
+# grade's 0.19 ns aim 3.38 mW with a clk skew of 0.211 ns; release 1.1's
+# tree took 3.06 mW with 0.206 ns of skew, its strip and some lane leaves
+# early, and the early leaves' cells bring it to 0.164 ns (the
+# derivative's trial record, trials T1 to T8)
 export LFVA_SRAM_LEAD         = 0.80
 export LFVA_SRAM_LEAD_RANGE   = 0.03
-LFVA_CTS_TIMING               = 0
-export LFVA_TREE_ROOT_DELAY   = sg13g2_buf_4
+LFVA_CTS_TIMING               = 1
 export LFVA_LATE_GATES        = 1
 export LFVA_LATE_GATE_CLOCK   = clk
 export LFVA_LATE_GATE_MARGIN  = 0.05
 export LFVA_LATE_GATE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LFVA_TRUNK_SPACING     = *2
+
+# A leaf whose registers come in more than 0.05 ns before the clock's
+# mean on the tree's estimates gets one cell in front of it, a buffer or
+# a delay cell, whichever brings its registers nearest the mean
+# (flow/early_leaves.tcl, named in LFVA_CTS_SCRIPTS for the stage's hash)
+export LFVA_EARLY_LEAVES      = 1
+export LFVA_EARLY_LEAF_CLOCK  = clk
+export LFVA_EARLY_LEAF_MARGIN = 0.05
+export LFVA_EARLY_LEAF_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
+                                sg13g2_dlygate4sd3_1
+LFVA_CTS_SCRIPTS              = $(FLOW_DIR)/early_leaves.tcl
+
+# Every signal port keeps its buffer, as in the grade
 export LFVA_KEEP_PORT_BUFFERS = 1
 
 # ----------------------------------------------------------------------

@@ -447,6 +447,11 @@ if {[info exists ::env(LFVA_LATE_GATES)] && $::env(LFVA_LATE_GATES)} {
     source [file join [file dirname [info script]] late_gates.tcl]
 }
 
+# Early leaves
+if {[info exists ::env(LFVA_EARLY_LEAVES)] && $::env(LFVA_EARLY_LEAVES)} {
+    source [file join [file dirname [info script]] early_leaves.tcl]
+}
+
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------

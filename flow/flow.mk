@@ -145,7 +145,7 @@ CTS_INPUTS = $(LFVA_BUILD)/place/lfva.def $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow
              $(TOOLS_DIR)/tools.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl $(FLOW_DIR)/clock_trunk.tcl \
              $(FLOW_DIR)/db_procs.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/late_gates.tcl \
              $(FLOW_DIR)/via_rc.tcl $(FLOW_DIR)/stage_report.tcl $(wildcard $(PROJECT)/constraints/*.sdc) \
-             $(LFVA_CONFIG)
+             $(LFVA_CTS_SCRIPTS) $(LFVA_CONFIG)
 
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
 	$(call content_hash,cts,$(CTS_INPUTS),$(NUM_CORES))
