@@ -431,6 +431,12 @@ foreach name $::sram_clock_pins {
     set ::lead_chain($name) {}
 }
 
+# Early leaves are delayed before the leads are placed, so that each lead
+# is placed against the registers' arrivals as they stay.
+if {[info exists ::env(LFVA_EARLY_LEAVES)] && $::env(LFVA_EARLY_LEAVES)} {
+    source [file join [file dirname [info script]] early_leaves.tcl]
+}
+
 detailed_placement
 estimate_parasitics -placement
 foreach name $::sram_clock_pins {
@@ -445,11 +451,6 @@ $::sram_root setDoNotTouch 1
 # Late gated branches
 if {[info exists ::env(LFVA_LATE_GATES)] && $::env(LFVA_LATE_GATES)} {
     source [file join [file dirname [info script]] late_gates.tcl]
-}
-
-# Early leaves
-if {[info exists ::env(LFVA_EARLY_LEAVES)] && $::env(LFVA_EARLY_LEAVES)} {
-    source [file join [file dirname [info script]] early_leaves.tcl]
 }
 
 # ----------------------------------------------------------------------

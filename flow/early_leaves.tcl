@@ -2,11 +2,11 @@
 # early_leaves.tcl  Early clock leaves delayed towards the mean
 # ======================================================================
 
-# Sourced by cts_post.tcl after the late gates, where a configuration sets
-# LFVA_EARLY_LEAVES. A leaf of the tree of LFVA_EARLY_LEAF_CLOCK (a buffer
-# whose loads are all register clock pins) whose registers arrive earlier
-# than the clock's mean register arrival by more than
-# LFVA_EARLY_LEAF_MARGIN gets one cell in front of it, the one of
+# Sourced by cts_post.tcl before the SRAM leads are placed, where a
+# configuration sets LFVA_EARLY_LEAVES. A leaf of the tree of
+# LFVA_EARLY_LEAF_CLOCK (a buffer whose loads are all register clock pins)
+# whose registers arrive earlier than the clock's mean register arrival by
+# more than LFVA_EARLY_LEAF_MARGIN gets one cell in front of it, the one of
 # LFVA_EARLY_LEAF_CELLS that brings its registers nearest the mean. A leaf
 # that no cell brings nearer stays as it is. The cells are held (do not
 # touch), like the tree's.
