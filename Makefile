@@ -186,19 +186,17 @@ endef
 
 # The layouts are built one after another at the thread count that their
 # stages' hashes hold. Then three lanes of sign-off runs go side by side
-# at LANE_JOBS threads each: releases 1.1 and 1.2 with ECO 2's run, the
-# grade with ECO 2's own steps, and the compact derivative. ECO 2's
-# checks compare its clock arrivals with the grade's clock report, so they
-# wait for the grade's checks and for ECO 2's sign-off run, whose end the
-# release lane marks.
+# at LANE_JOBS threads each: releases 1.1 and 1.2, the grade with ECO 2's
+# own steps, and ECO 2's sign-off run followed by the compact derivative.
+# ECO 2's checks compare its clock arrivals with the grade's clock report,
+# so they wait for the grade's checks and for ECO 2's sign-off run, whose
+# end the compact lane marks.
 LANE_JOBS  ?= 5
 ECO2_MARK   = build/checks/lfva_135_eco2/signoff.done
 
 .PHONY: signoff-release-lane signoff-grade-lane signoff-compact-lane
 signoff-release-lane:
 	@failed=0; \
-	$(call signoff_run,$(ECO2_CONFIG),lfva_135_eco2,build/checks/lfva_135_eco2); \
-	    echo $$failed > $(ECO2_MARK); \
 	$(call signoff_run,$(CONFIG),lfva,build/checks); \
 	$(call signoff_steps,$(SIGNOFF_STEPS),build/checks); \
 	$(call signoff_run,$(ECO1_CONFIG),lfva_eco1,build/checks/eco1); \
@@ -215,6 +213,8 @@ signoff-grade-lane:
 
 signoff-compact-lane:
 	@failed=0; \
+	$(call signoff_run,$(ECO2_CONFIG),lfva_135_eco2,build/checks/lfva_135_eco2); \
+	    echo $$failed > $(ECO2_MARK); \
 	$(call signoff_run,$(CPT_SIGNOFF),lfva_compact,build/checks/lfva_compact); \
 	$(call signoff_steps,$(CPT_SIGNOFF_STEPS),build/checks/lfva_compact); \
 	test $$failed -eq 0

@@ -190,3 +190,10 @@ compact-fault-patches-check:
 	rm -rf build/compact-faults
 	$(call compact_fault_patches,build/compact-faults)
 	diff -r $(CPT_FAULT_DIR) build/compact-faults
+
+# The pin list of the integration notes, doc/compact_pins.rst, from the
+# hand-off abstract
+.PHONY: compact-pin-table
+compact-pin-table: compact-handoff
+	$(PYTHON) $(FLOW_DIR)/pin_table.py $(CPT_BUILD)/handoff/lfva.lef --out doc/compact_pins.rst \
+	    --title "Adze-LFVA compact derivative pin positions" --target "make compact-handoff"

@@ -212,10 +212,11 @@ command = "make compact-check-spares"
 says    = "FAIL: reach"
 needs   = ["build/compact/lfva/final/lfva.def"]
 
-# Forty buffers on the clk port's net take the tree above its 600 cells.
+# Sixty buffers on the clk port's net take the tree of 545 cells above its
+# 600.
 [[fault]]
 name    = "tree_cells_extra_buffers"
-build   = '''awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $2 + 40, ";"; for (i = 0; i < 40; i++) printf "    - clk_extra_%d sg13g2_buf_2 + PLACED ( %d 400680 ) FS ;\n", i, 20160 + 2400 * i; next } /^    - clk \( PIN clk \)/ { extra = ""; for (i = 0; i < 40; i++) extra = extra " ( clk_extra_" i " A )"; sub(/ \+ USE CLOCK/, extra " + USE CLOCK") } 1' build/compact/lfva/final/lfva.def > build/compact/lfva/final/lfva.def.fault && mv build/compact/lfva/final/lfva.def.fault build/compact/lfva/final/lfva.def'''
+build   = '''awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS", $2 + 60, ";"; for (i = 0; i < 60; i++) printf "    - clk_extra_%d sg13g2_buf_2 + PLACED ( %d 400680 ) FS ;\n", i, 20160 + 2400 * i; next } /^    - clk \( PIN clk \)/ { extra = ""; for (i = 0; i < 60; i++) extra = extra " ( clk_extra_" i " A )"; sub(/ \+ USE CLOCK/, extra " + USE CLOCK") } 1' build/compact/lfva/final/lfva.def > build/compact/lfva/final/lfva.def.fault && mv build/compact/lfva/final/lfva.def.fault build/compact/lfva/final/lfva.def'''
 command = "make compact-check-tree-cells"
 says    = "above the limit of 600"
 needs   = ["build/compact/lfva/final/lfva.def"]
