@@ -197,3 +197,16 @@ compact-fault-patches-check:
 compact-pin-table: compact-handoff
 	$(PYTHON) $(FLOW_DIR)/pin_table.py $(CPT_BUILD)/handoff/lfva.lef --out doc/compact_pins.rst \
 	    --title "Adze-LFVA compact derivative pin positions" --target "make compact-handoff"
+
+# Release 1.2's pin order on the compact outline, flow/compact_pins.tsv,
+# written from release 1.2's pin table with the derivative's outline. The
+# derivative's settings do not use it yet (the compact derivative's trial
+# record, section 4).
+.PHONY: compact-pin-order compact-pin-order-run
+compact-pin-order:
+	$(MAKE) --no-print-directory compact-pin-order-run $(CPT_VARS) PIN_ORDER_OUT=$(FLOW_DIR)/compact_pins.tsv
+
+compact-pin-order-run:
+	$(PYTHON) $(FLOW_DIR)/compact_pin_table.py $(FLOW_DIR)/lfva135_pins.tsv $(PIN_ORDER_OUT) \
+	    --die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --core $(word 1,$(CORE_AREA)) $(word 3,$(CORE_AREA)) \
+	    --strip $(LFVA_CONTROL_STRIP) --halo $(LFVA_MACRO_HALO) --macro-lef $(PLATFORM_DIR)/lef/$(SRAM).lef

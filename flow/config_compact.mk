@@ -110,7 +110,8 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # power item in this outline, over the goal of 3.4 mW, and at the
 # grade's 0.19 ns aim 3.38 mW with a clk skew of 0.211 ns; release 1.1's
 # tree took 3.06 mW with 0.206 ns of skew, its strip and some lane leaves
-# early, and the early leaves' cells bring it to 0.164 ns (the
+# early, and with the early leaves delayed before the leads are placed it
+# takes 3.14 mW with 0.177 ns of skew on sign-off's parasitics (the
 # derivative's trial record, trials T1 to T8)
 export LFVA_SRAM_LEAD         = 0.80
 export LFVA_SRAM_LEAD_RANGE   = 0.03
