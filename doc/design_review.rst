@@ -44,7 +44,11 @@ targets, sign-off checks and runs. Rows G20 to G23 are the cases that
 release 2.1 settles, the grade rebuilt with its register clock timed at the
 testbench's rate; row G20 replaces the fix of rows G1 and G15. Rows G24 to
 G32 are the cases that ECO 2 settles, a change in metal alone on release
-2.1 (Adze-LFVA ECO 2, cited as ECO 2 with its section).
+2.1 (Adze-LFVA ECO 2, cited as ECO 2 with its section). Rows H1 to H12
+are the cases that the compact derivative settles or leaves open, release 2.2's function
+at 117.5 MHz in a smaller outline (Adze-LFVA compact derivative, cited as
+compact derivative with its section, and its trial record, cited with its
+trials).
 
 The faults and their fixes are listed below.
 
@@ -416,4 +420,62 @@ G31   The fault sram_lead_late_macro did not fail   minor     Its load is found 
 G32   A fresh synthesis of the patched RTL left 34  minor     The reference is the grade's synthesized      Sign-off equiv
       points of lane 2's blend undecided in sign-             netlist with the same change                  (runs record-eco2b,
       off's equivalence check.                                (eco/eco2_netlist.tcl).                       signoff-2.2)
+H1    The outline must follow from the band's       serious   Height from the placed cells of each lane, a  make compact-plan-release and
+      measured routing demand, not from the die               density of about 55% and the capture bands;   compact-plan, trials C1 to C8a
+      target alone: release 1.2 routes 618 nets               width from a macro with its halos and         (global route read for each),
+      across the boundary of lanes 0 and 1 where              channel and from the north pins' span         run record-compact
+      the data flow needs about 380.                          (compact derivative, section 2); each unit
+                                                              held in its part of the floorplan for global
+                                                              placement (section 3): 451 nets there.
+H2    The shared floorplan check, clock plan and    serious   Each figure is read from the flow settings,   Released final DEFs rebuilt
+      power grid hold release figures (53%, 58%,              with the frozen outline's as the default      byte-identical (md5 44e71b4c,
+      4.0:1 within 1%, 400 um strip, 897.87 um                (compact derivative, sections 2.3 and 5).     4ee309c4, 1a412a21, 0bf0f1a6)
+      columns, straps at 75.6 um from 13.6 um); a                                                           in run verify-3.0; the
+      derivative must not change the released                                                               released verdicts in the clean
+      layouts or verdicts.                                                                                  run (open)
+H3    The derivative's utilization departs from     minor     Its own targets in its settings: 68 +- 1% at  make compact-check-floorplan,
+      the frozen outline's 53% start and 50 to 58%            the floorplan, 65 to 78% after repair         fault floorplan_frozen_target
+      range, so the floorplan check would fail it,            (compact derivative, section 2.3).            (run record-compact)
+      or be loosened for all.
+H4    A missed die target needs a defined path.     minor     The die of 1,896,128 um2 meets the goal of    Sign-off goals die_area_um2
+                                                              1,900,000 um2 in the first outline, so no     (run record-compact); no
+                                                              pending row is needed. Had it been missed     pending row for lfva_compact
+                                                              after three well-founded attempts, the best
+                                                              routed outline would have gone to sign-off
+                                                              with the goal alone in the pending list.
+H5    A fifth sign-off of about 100 minutes fits    minor     make signoff runs three lanes of five         The clean run's lane times
+      in neither lane of release 2.2's run within             threads: releases 1.1 and 1.2; the grade      (open)
+      4.5 hours.                                              with ECO 2's own steps; ECO 2's sign-off and
+                                                              then the derivative.
+H6    CI must build and check the derivative's      minor     CI steps compact-function, compact-place,     CI on commit acf1839, 20 of 20
+      placement as it does the grade's.                       compact-ci-floorplan, compact-equivalence,    steps
+                                                              compact-early and compact-fault-patches-
+                                                              check.
+H7    The placer closes a region that holds cells   serious   The derivative's capture bands are three      Trials C1 and C2; make
+      to every other cell: release 1.2's 30 um                rows (11.34 um), which hold 64 scan flops on  compact-check-capture (run
+      capture bands stay empty but for their 64               3 x 784 um of row (compact derivative,        record-compact)
+      flops, and would take 60 um of a compact                section 3). Releases 1.2 to 2.2 keep theirs.
+      band's 262.6 um of rows.
+H8    The rails' via stacks to the TopMetal1        minor     Via stacks capped at two columns across each  Trials C2 and C6; sign-off
+      straps take Metal2 to Metal5 tracks across              strap in the derivative (compact derivative,  grid, ir and lvs (run record-
+      each strap's width, and the band's                      section 5).                                   compact)
+      congestion lay on the strap columns.
+H9    A strap position can leave the rails east of  serious   The straps start 9.6 um inside the core's     Trial C7; sign-off grid and
+      lane 2's macros without a VDD strap (the                west edge, so that a pair crosses those       lvs (run record-compact)
+      grid builder's PDN-0178 in trial C6).                   rails; the grid builder's log is read for
+                                                              the warning.
+H10   Global routing of the kept layout leaves 2    minor     None: the detailed router closes them, and    Trials C7 to C8a; open
+      gcell edges over the adjusted capacity (free            the changes tried after C7 moved the count
+      tracks there), against the rule of zero                 between 0 and 3 without removing it.
+      overflow before detailed routing.
+H11   The grade's tree in the compact outline took  serious   Release 1.1's tree with the grade's late      Trials T1 to T8, make compact-
+      3.71 mW in the clock network, over the goal             gates, lead placement and trunk rule, and     check-clocks, compact-check-
+      of 3.4 mW; release 1.1's lighter tree left              the early leaves delayed before the leads     sram-lead, sign-off goals
+      early leaves and 0.206 ns of skew; delaying             are placed (compact derivative, section 6).   power_mw and clock_power_mw
+      them after the leads pushed lane 0's leads                                                            (runs record-compact-a,
+      over 0.9 ns.                                                                                          record-compact-b, record-
+                                                                                                            compact)
+H12   The pins must keep release 1.2's order along  minor     None yet: with release 1.2's order the trees  Trials O1 to O4; open
+      each edge; the pin placer chose a new one.              tried missed power, skew or the leads
+                                                              (compact derivative, section 4).
 ====  ============================================  ========  ============================================  ==============================

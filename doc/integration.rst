@@ -1148,3 +1148,100 @@ flop at slow
 Scan chain of s_axi_aclk                      325 flops         326 flops
 Free spare cells                              650               638
 ============================================  ================  ================
+
+11 The compact derivative (release 3.0)
+=======================================
+
+The compact derivative is release 2.2's function at the specification's
+clocks (clk 8.51 ns, s_axi_aclk 17.02 ns, 40 ns in shift) in a smaller
+outline, for a chip that has no room for the frozen one. Its registers are
+release 2.2's exactly, the settings write lock and REV = 1 included
+(section 10.1), and it is built afresh from synthesis to GDS (Adze-LFVA
+compact derivative). The figures in this section come from run
+record-compact, ``signoff run signoff/lfva_compact.toml --record`` on the
+layout that ``make compact-final`` builds (final DEF md5 537433b2...), with
+the project's own checks and reports on that layout and sign-off's
+parasitics. Release 3.0 is not released until the clean run of ``make
+signoff`` passes (the README's status).
+
+11.1 What differs from release 2.2
+----------------------------------
+
+==================================  ========================  ==========================================
+Item                                Release 2.2               Compact derivative
+==================================  ========================  ==========================================
+Die                                 3,113.76 x 797.58 um,     2,756.16 x 687.96 um, 1,896,128 um2
+                                    2,483,473 um2
+Core                                10.08 11.34 3,103.68      3.84 3.78 2,746.08 684.18
+                                    786.24
+Control strip, lane columns         400 um, 897.87 um         268.80 um, 824.48 um
+Macros, lower left (x, y),          lane 0 466.77, lane 1     lane 0 292.64, lane 1 1,117.12, lane 2
+u_sram_hi MX at the south edge,     1,364.64, lane 2          1,941.60; u_sram_hi at y 3.78,
+u_sram_lo R0 at the north edge      2,262.51                  u_sram_lo at y 492.84
+clk period, func, slow              7.40 ns                   8.51 ns (117.5 MHz)
+Register clock, timed               14.80 ns                  17.02 ns
+Budget of the other functional      3.70 ns                   4.25 ns
+ports (scan ports)
+Supply straps                       86 on TopMetal1           82 on TopMetal1, 3 um wide, 5 um apart,
+                                                              75.6 um pitch
+Pins                                release 1.2's places      release 1.2's edges; positions new, and
+                                                              the order along each edge the pin
+                                                              placer's (open, README)
+Clock tree                          the grade's               release 1.1's with the grade's late
+                                                              gates, lead placement and trunk rule,
+                                                              and the early leaves delayed
+Spare cells                         638 free in 50 groups     572 in 44 groups (1.80% of the logic
+                                                              cells), none used
+==================================  ========================  ==========================================
+
+The pins of each edge carry the same ports as release 1.2 (north: the tile
+stream; south: the timing controller's strobes over the strip and each
+lane's pixel component in the channel east of its macros; west: AXI,
+clocks, resets and scan; east: none). Every pin's position is given in
+the list Adze-LFVA compact derivative pin positions, which
+``make compact-pin-table`` writes from the hand-off abstract.
+
+11.2 Clocks, timing and latency
+-------------------------------
+
+=========================================  =====================================
+Figure (run record-compact)                Compact derivative
+=========================================  =====================================
+clk insertion delay, slow / fast           1.540 / 0.651 ns (mean, registers)
+s_axi_aclk insertion delay, slow / fast    0.453 / 0.185 ns
+clk skew, slow / fast                      0.177 / 0.059 ns
+SRAM clock lead at slow, mean a macro      0.795 to 0.853 ns
+Hold into the macros, slow / fast          +0.411 / +0.144 ns
+Setup, func / shift at slow                +0.577 / +1.252 ns
+Hold, fast                                 +0.139 ns
+Latency, tcon_pixel to tcon_valid          9 cycles, RTL and routed netlist, fill
+                                           on and off
+Pixel rate, workload                       117.51 Mpixel/s
+=========================================  =====================================
+
+The port budgets and the crossing bounds are release 1.2's (section 3), and
+sign-off's slack, clocks and crossings items pass on them.
+
+11.3 Power and IR
+-----------------
+
+=========================================  =====================================
+Figure (run record-compact)                Compact derivative
+=========================================  =====================================
+Workload power at typical (sign-off)       31.258 mW, 3.136 mW in the clock
+                                           network (goals 31.6 and 3.4 mW)
+Project's estimate                         30.973 mW, 3.136 mW in the clock
+                                           network
+Static IR drop (sign-off)                  3.79 mV (0.32%), every strap fed;
+                                           0.655 mV in release 1.2, since the
+                                           via stacks are two columns wide
+Chip straps every 200 um (estimate)        4.15 mV at worst
+=========================================  =====================================
+
+11.4 Clone record
+-----------------
+
+The registers of ``rtl/clones.txt`` are copied per lane as in release 1.2
+(``make compact-check-clones``). The read strobe of the macros, for
+example, drove 72 loads as one register and drives 24 loads in each of its
+three copies; the line start 84 loads and 28 a copy.

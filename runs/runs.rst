@@ -16,32 +16,35 @@ fast corners: on placement estimates up to the clock tree, and on
 extracted wires after routing. Overflow is that left by global routing,
 and DRC counts the detailed router's violations.
 
-=============  ======  =========  ========  =========  ========  =======  ============
-Run            Stage   WNS (ns)   TNS (ns)  Hold WNS   Overflow  DRC      Core (um2)
-=============  ======  =========  ========  =========  ========  =======  ============
-place-base     place   +0.766     0.000     not timed  not run   not run  2,397,603
-lead-guess     cts     +0.443     0.000     +0.100     not run   not run  2,397,603
-lead-timed     cts     +0.598     0.000     +0.101     not run   not run  2,397,603
-pass-1         final   +0.766     0.000     +0.096     0         0        2,397,603
-pass-2         final   +0.577     0.000     +0.128     0         0        2,397,231
-signoff-1      final   +0.577     0.000     +0.128     0         0        2,397,231
-signoff-final  final   +0.852     0.000     +0.150     0         0        2,397,231
-closure        final   +0.852     0.000     +0.150     0         0        2,397,231
-tree-trials    cts     +0.566     0.000     +0.091     not run   not run  2,397,231
-first-tree     final   +0.813     0.000     +0.142     0         0        2,397,231
-signoff-1.1    final   +0.826     0.000     +0.129     0         0        2,397,231
-eco1-trials    eco1    +0.817     0.000     +0.129     0         0        2,397,231
-signoff-1.2    eco1    +0.817     0.000     +0.129     0         0        2,397,231
-g135-trials    final   +0.390     0.000     +0.133     0         0        2,397,231
-signoff-2.0    final   +0.390     0.000     +0.133     0         0        2,397,231
-g135-rebuild   final   +0.392     0.000     +0.143     0         0        2,397,231
-signoff-2.1    final   +0.392     0.000     +0.143     0         0        2,397,231
-signoff-2.1b   final   +0.392     0.000     +0.143     0         0        2,397,231
-eco2-trials    eco2    +0.390     0.000     +0.143     0         0        2,397,231
-record-eco2    eco2    +0.390     0.000     +0.143     0         0        2,397,231
-record-eco2b   eco2    +0.390     0.000     +0.143     0         0        2,397,231
-signoff-2.2    eco2    +0.390     0.000     +0.143     0         0        2,397,231
-=============  ======  =========  ========  =========  ========  =======  ============
+==============  ======  =========  ========  =========  ========  =======  ============
+Run             Stage   WNS (ns)   TNS (ns)  Hold WNS   Overflow  DRC      Core (um2)
+==============  ======  =========  ========  =========  ========  =======  ============
+place-base      place   +0.766     0.000     not timed  not run   not run  2,397,603
+lead-guess      cts     +0.443     0.000     +0.100     not run   not run  2,397,603
+lead-timed      cts     +0.598     0.000     +0.101     not run   not run  2,397,603
+pass-1          final   +0.766     0.000     +0.096     0         0        2,397,603
+pass-2          final   +0.577     0.000     +0.128     0         0        2,397,231
+signoff-1       final   +0.577     0.000     +0.128     0         0        2,397,231
+signoff-final   final   +0.852     0.000     +0.150     0         0        2,397,231
+closure         final   +0.852     0.000     +0.150     0         0        2,397,231
+tree-trials     cts     +0.566     0.000     +0.091     not run   not run  2,397,231
+first-tree      final   +0.813     0.000     +0.142     0         0        2,397,231
+signoff-1.1     final   +0.826     0.000     +0.129     0         0        2,397,231
+eco1-trials     eco1    +0.817     0.000     +0.129     0         0        2,397,231
+signoff-1.2     eco1    +0.817     0.000     +0.129     0         0        2,397,231
+g135-trials     final   +0.390     0.000     +0.133     0         0        2,397,231
+signoff-2.0     final   +0.390     0.000     +0.133     0         0        2,397,231
+g135-rebuild    final   +0.392     0.000     +0.143     0         0        2,397,231
+signoff-2.1     final   +0.392     0.000     +0.143     0         0        2,397,231
+signoff-2.1b    final   +0.392     0.000     +0.143     0         0        2,397,231
+eco2-trials     eco2    +0.390     0.000     +0.143     0         0        2,397,231
+record-eco2     eco2    +0.390     0.000     +0.143     0         0        2,397,231
+record-eco2b    eco2    +0.390     0.000     +0.143     0         0        2,397,231
+signoff-2.2     eco2    +0.390     0.000     +0.143     0         0        2,397,231
+verify-3.0      final   +0.390     0.000     +0.143     0         0        2,397,231
+compact-trial s final   +0.620     0.000     +0.140     2         0        1,865,820
+record-compac t final   +0.620     0.000     +0.140     2         0        1,865,820
+==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
 with ideal clocks. pass-1 and the runs before it used the netlist of
@@ -164,3 +167,17 @@ Release 2.2 (row 2.2, run record-eco2b) keeps every cell of release 2.1 in
 its place, the 12 spare cells that ECO 2 connects included. Its
 synthesized count is that of sign-off's reference, the grade's synthesized
 netlist with those 12 cells and 3 tie cells added by the same change.
+
+Release 3.0 is the compact derivative, built afresh in an outline of its
+own. verify-3.0 is the build stage of ``make signoff`` (release 1.1, ECO 1,
+the grade and ECO 2, at eight threads) in a fresh clone of commit 83079dd,
+after the shared floorplan check, clock plan and power grid took their
+figures from the flow settings: the four final DEFs equalled run
+signoff-2.2's byte for byte (md5 44e71b4c..., 4ee309c4..., 1a412a21...,
+0bf0f1a6...), and its row repeats release 2.2's. compact-trials holds the
+derivative's trial outlines C1 to C8a and clock trees T1 to T8, the row
+giving the kept layout (the compact derivative's trial record). Its
+overflow is the count of gcell edges over the router's adjusted capacity,
+all with free tracks; no edge is short of tracks. record-compact is the
+derivative's sign-off with ``--record`` on that layout, after the stopped
+or failed runs record-compact-a, -b and -c of the same record.

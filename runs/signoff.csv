@@ -44,6 +44,21 @@ lfva_135_eco2,setup_slack_ns,0.535645
 lfva_135_eco2,synth_cells,27551
 lfva_135_eco2,timed_endpoints,14145
 lfva_135_eco2,wire_length_um,2.28066e+06
+lfva_compact,bench_latency_cycles,9
+lfva_compact,bench_pixel_rate_mps,117.509
+lfva_compact,cell_area_um2,477331
+lfva_compact,core_area_um2,1.86582e+06
+lfva_compact,die_area_um2,1.89613e+06
+lfva_compact,excepted_endpoints,4628
+lfva_compact,exceptions,10
+lfva_compact,hold_slack_ns,0.138888
+lfva_compact,max_delays_ns,8.51
+lfva_compact,period_ns,8.51
+lfva_compact,power_mw,31.2583
+lfva_compact,setup_slack_ns,0.576863
+lfva_compact,synth_cells,27472
+lfva_compact,timed_endpoints,14146
+lfva_compact,wire_length_um,2.17075e+06
 lfva_eco1,bench_latency_cycles,9
 lfva_eco1,bench_pixel_rate_mps,117.509
 lfva_eco1,cell_area_um2,463998
