@@ -42,6 +42,7 @@ record-eco2     eco2    +0.390     0.000     +0.143     0         0        2,397
 record-eco2b    eco2    +0.390     0.000     +0.143     0         0        2,397,231
 signoff-2.2     eco2    +0.390     0.000     +0.143     0         0        2,397,231
 verify-3.0      final   +0.390     0.000     +0.143     0         0        2,397,231
+verify-3.0b     final   +0.390     0.000     +0.143     0         0        2,397,231
 compact-trial s final   +0.620     0.000     +0.140     2         0        1,865,820
 record-compac t final   +0.620     0.000     +0.140     2         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
@@ -174,7 +175,10 @@ the grade and ECO 2, at eight threads) in a fresh clone of commit 83079dd,
 after the shared floorplan check, clock plan and power grid took their
 figures from the flow settings: the four final DEFs equalled run
 signoff-2.2's byte for byte (md5 44e71b4c..., 4ee309c4..., 1a412a21...,
-0bf0f1a6...), and its row repeats release 2.2's. compact-trials holds the
+0bf0f1a6...), and its row repeats release 2.2's. verify-3.0b is the same
+builds with the derivative's added in a fresh clone of commit 1d03ffa:
+the same four DEFs, and the derivative's equal to run record-compact's
+(md5 537433b2...). compact-trials holds the
 derivative's trial outlines C1 to C8a and clock trees T1 to T8, the row
 giving the kept layout (the compact derivative's trial record). Its
 overflow is the count of gcell edges over the router's adjusted capacity,
