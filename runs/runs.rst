@@ -43,8 +43,8 @@ record-eco2b    eco2    +0.390     0.000     +0.143     0         0        2,397
 signoff-2.2     eco2    +0.390     0.000     +0.143     0         0        2,397,231
 verify-3.0      final   +0.390     0.000     +0.143     0         0        2,397,231
 verify-3.0b     final   +0.390     0.000     +0.143     0         0        2,397,231
-compact-trial s final   +0.620     0.000     +0.140     2         0        1,865,820
-record-compac t final   +0.620     0.000     +0.140     2         0        1,865,820
+compact-trials  final   +0.620     0.000     +0.140     2         0        1,865,820
+record-compact  final   +0.620     0.000     +0.140     2         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
