@@ -475,7 +475,7 @@ H11   The grade's tree in the compact outline took  serious   Release 1.1's tree
       them after the leads pushed lane 0's leads                                                            (runs record-compact-a,
       over 0.9 ns.                                                                                          record-compact-b, record-
                                                                                                             compact)
-H12   The pins must keep release 1.2's order along  minor     None yet: with release 1.2's order the trees  Trials O1 to O4; open
+H12   The pins must keep release 1.2's order along  minor     None yet: with release 1.2's order the trees  Trials O1 to O6; open
       each edge; the pin placer chose a new one.              tried missed power, skew or the leads
                                                               (compact derivative, section 4).
 ====  ============================================  ========  ============================================  ==============================

@@ -226,6 +226,10 @@ O3     T7 at 0.19 ns                               0.186 /       45 buf_8,      
                                                    0.085         11 buf_16
 O4     O3, early leaves from 0.03 ns               0.162 /       as O3               1
                                                    0.107
+O5     O4 with the grade's buffer at the root      0.188 /       as O3               0
+                                                   0.092
+O6     O5, late gates from 0.03 ns                 0.227 /       as O3               1
+                                                   0.086
 =====  ==========================================  ============  ==================  ==========
 
 O1 and O2 carry two to three times T7's large cells; T1, with 90 buf_8
@@ -237,7 +241,13 @@ leads were left at 0.832 and 0.823 ns by the tree stage (each macro takes
 the tree's root at once, and the next chain stage moves the lead by
 about 0.1 ns), and routed they reach 0.884 and 0.869 ns on the flow's
 extraction, where the kept layout's leads rose by a further 0.03 ns on
-sign-off's parasitics, over the bound of 0.9 ns. None was signed off in
+sign-off's parasitics, over the bound of 0.9 ns. With the grade's buffer
+at the root of the tree (O5), every lead was placed within 0.03 ns of
+0.80 ns (0.745 to 0.799 ns routed on the flow's extraction, lane 2's
+macros no longer out of the chains' reach, the FLW-0956 warning gone),
+global routing left no gcell edge over the adjusted capacity, and the
+tree stayed light, but clk skew at slow came to 0.188 ns; the late gates
+moved from 0.03 ns (O6) made it 0.227 ns. None was signed off in
 this work; the kept layout keeps the pin placer's order, and the order
 is listed as open.
 
