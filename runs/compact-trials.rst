@@ -247,7 +247,13 @@ at the root of the tree (O5), every lead was placed within 0.03 ns of
 macros no longer out of the chains' reach, the FLW-0956 warning gone),
 global routing left no gcell edge over the adjusted capacity, and the
 tree stayed light, but clk skew at slow came to 0.188 ns; the late gates
-moved from 0.03 ns (O6) made it 0.227 ns. None was signed off in
+moved from 0.03 ns (O6) made it 0.227 ns. With the early leaves from
+0.02 ns the same 21 leaves were delayed and O5's figures repeated. O5's
+early sinks (more than 0.08 ns before the mean) are 43 registers of lane
+2's blend, 3 of its weight and 1 of its select, on nets that
+``flow/early_leaves.tcl`` does not take (it takes only nets driven by a
+tree buffer whose loads are all register clock pins); no sink comes in
+more than 0.08 ns after the mean. None was signed off in
 this work; the kept layout keeps the pin placer's order, and the order
 is listed as open.
 
