@@ -462,8 +462,8 @@ H8    The rails' via stacks to the TopMetal1        minor     Via stacks capped 
       congestion lay on the strap columns.
 H9    A strap position can leave the rails east of  serious   The straps start 9.6 um inside the core's     Trial C7; sign-off grid and
       lane 2's macros without a VDD strap (the                west edge, so that a pair crosses those       lvs (run record-compact)
-      grid builder's PDN-0178 in trial C6).                   rails; the grid builder's log is read for
-                                                              the warning.
+      grid builder's warning of a remaining                   rails; the grid builder's log is read for
+      channel in trial C6).                                   the warning.
 H10   Global routing of the kept layout leaves 2    minor     None: the detailed router closes them, and    Trials C7 to C8a; open
       gcell edges over the adjusted capacity (free            the changes tried after C7 moved the count
       tracks there), against the rule of zero                 between 0 and 3 without removing it.

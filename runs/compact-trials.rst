@@ -108,7 +108,7 @@ C6
     Via stacks capped at two columns across each strap, which free Metal2
     to Metal5 tracks inside the strap's width: no overflow. The power
     grid builder then warned that the Metal1 rails east of lane 2's
-    macros (x 2,736.48 to 2,746.08 um) met no strap of VDD (PDN-0178), so
+    macros (x 2,736.48 to 2,746.08 um) met no strap of VDD, so
     cells there would have no supply. Not kept for that.
 C7
     The straps start 9.6 um inside the core's west edge, so that a strap
@@ -125,8 +125,9 @@ C7a to C8a
     with changes that move the placement at all, so the kept outline's
     one edge is not removed by them.
 
-The flow's placement seed (PNR_SEED) was tried at 2, 3 and 4 on C7; the
-flow's placement does not read it, and all three gave C7's figures.
+A random seed for the placer, given in the environment, was tried at 2,
+3 and 4 on C7; the flow's placement does not read it, and all three gave
+C7's figures.
 
 3 Clock tree trials
 ===================
@@ -182,7 +183,7 @@ T4
 T5, T6
     Release 1.1's tree: the lightest, 1.33 to 1.48 ns at the builder, and
     its leads need one chain cell at most. The builder spends skew on the
-    data paths (its CTS-0911); a bound of 0 on that (-useful_skew) gave the
+    data paths (by its own report); a bound of 0 on that skew gave the
     same tree. The early sinks are leaves in lanes 0 and 2 and in the
     strip, which the late gates do not reach.
 T7
@@ -196,9 +197,9 @@ T7
     record-compact), with 19 leaves delayed: 3.136 mW, 31.258 mW, skew
     0.177 / 0.059 ns. Kept.
 Tree repair
-    The tool's own repair of standing trees (laypnr's repair_clock_tree,
-    without the data paths) counted the SRAM leads as skew (839 ps) and
-    changed no cell; not kept.
+    The tree builder's own repair of standing trees, without the data
+    paths, counted the SRAM leads as skew (839 ps) and changed no cell;
+    not kept.
 
 4 Pin order trials
 ==================
