@@ -19,16 +19,19 @@ the specification that a rule comes from.
 
 Every port is listed below. The budget is the external delay that the
 specification's limits allow in the func mode, for inputs and outputs alike,
-with a minimum of 0 ns. Every port has 20 ns in the shift mode.
+with a minimum of 0 ns. rst_n, s_axi_aresetn and scan_mode have no budget in
+either mode. Each has no external delay on the clock of its domain (clk, and
+s_axi_aclk for s_axi_aresetn), and its path to the first register is bounded to
+one func clk period (8.51 ns). Every other port has 20 ns in the shift mode.
 
 =================  =====  ===  ==============================  =====  ========
 Port               Width  Dir  Clock                           Edge   Budget
 =================  =====  ===  ==============================  =====  ========
 clk                1      in                                   West
-rst_n              1      in   asynchronous, synchronized      West   4.25 ns
+rst_n              1      in   asynchronous, synchronized      West   none
                                to clk
 s_axi_aclk         1      in                                   West
-s_axi_aresetn      1      in   asynchronous, synchronized      West   8.5 ns
+s_axi_aresetn      1      in   asynchronous, synchronized      West   none
                                to s_axi_aclk
 tile_data          128    in   clk                             North  3.8 ns
 tile_valid         1      in   clk                             North  3.8 ns
@@ -58,7 +61,7 @@ s_axi_rresp        2      out  s_axi_aclk                      West   8.5 ns
 s_axi_rvalid       1      out  s_axi_aclk                      West   8.5 ns
 s_axi_rready       1      in   s_axi_aclk                      West   8.5 ns
 scan_en            1      in   clk and s_axi_aclk              West   4.25 ns
-scan_mode          1      in   clk and s_axi_aclk              West   4.25 ns
+scan_mode          1      in   clk and s_axi_aclk              West   none
 scan_in            8      in   bit 0 s_axi_aclk, 7:1 clk       West   4.25 ns
 scan_out           8      out  bit 0 s_axi_aclk, 7:1 clk       West   4.25 ns
 =================  =====  ===  ==============================  =====  ========
@@ -81,6 +84,10 @@ Clock         func                   shift
 clk           8.51 ns (117.5 MHz)    40 ns
 s_axi_aclk    17.02 ns (58.75 MHz)   40 ns
 ============  =====================  ======
+
+s_axi_aclk may stop while both resets are high and no AXI transfer is in
+progress. Flags for events raised meanwhile are set, and the handshake of a
+copy made meanwhile completes, when it runs again.
 
 2.2 Resets
 ----------
@@ -162,7 +169,9 @@ A beat is transferred at a rising edge of clk at which tile_valid and
 tile_ready are both high. tile_data, tile_sof and tile_eol belong to that beat
 and are ignored in every other cycle. tile_ready comes from a register and may
 rise and fall without a transfer. It is low while rst_n closes the port and
-while the next beat is held back for the reader (section 3.4).
+while the next beat is held back for the reader (section 3.4). While the table
+of section 3.4 allows the next beat, tile_ready is low for at most 5 cycles
+running.
 
 3.2 Beat order
 --------------
@@ -194,7 +203,9 @@ following beat up to the next tile_sof are accepted and discarded, and the beat
 with tile_sof is stored as (0, 0, 0). After a core reset the block likewise
 discards beats until one with tile_sof. Such a restart, a resynchronization,
 clears the completed position (section 3.5) to line 0, word 0, with no whole
-view line completed (3.3, 3.6).
+view line completed (3.3, 3.6). Discarded beats do not set FRAMING, and the
+tile_sof beat that ends a discard sets it only if it also carries tile_eol
+(3.6).
 
 3.4 Acceptance
 --------------
@@ -221,6 +232,10 @@ the next tcon_frame, and from each tcon_frame until the first tcon_line of the
 frame, the reader counts as having read all of view line 179 on its last panel
 line. The writer may then write view line 0 and nothing beyond it.
 
+tile_ready judges the next beat as the one at the writer's count, or as beat
+(0, 0, 0) while the writer discards, so a beat with a tile_sof out of place
+waits as that beat would.
+
 3.5 Written words
 -----------------
 
@@ -234,8 +249,11 @@ transferred in cycles s-3 to s is not yet written for that read. Word a of view
 line v is written for the read when either condition below holds (3.4):
 
 * C is on view line v with a word greater than a.
-* C is on view line (v + 1) mod 180 with a word less than or equal to a, and
-  the writer has completed a whole view line since its last resynchronization.
+* C is on view line (v + 1) mod 180 with a word less than or equal to a, the
+  writer has completed a whole view line since its last resynchronization, and
+  no beat of word a of view line v + 1 has been transferred in cycle s-1 or
+  earlier, so that the writer's count has line v + 1 and either a word less
+  than a, or word a and beat 0.
 
 After a core reset no word is written.
 
@@ -277,8 +295,8 @@ tcon_pixel before the first tcon_line of a frame,     ignored, no output pixel
 or before the first tcon_frame after reset
 tcon_line before the first tcon_frame after reset,    ignored
 or fewer than 4 cycles after tcon_frame
-tcon_frame fewer than 4 cycles after a pixel          the frame starts, and the settings copy waits
-                                                      for the next tcon_frame that keeps the gap
+tcon_frame fewer than 4 cycles after an accepted      the frame starts, and the settings copy waits
+pixel                                                 for the next tcon_frame that keeps the gap
 Short line (tcon_line or tcon_frame after fewer       the next line or frame starts normally
 than 1920 pixels)
 Long line (pixel 1920 or later)                       output pixel with zero samples, UNDERRUN set
@@ -312,15 +330,17 @@ The port has an 8-bit address and 32-bit data and no PROT signals. Address
 bits 1:0 are ignored. At most one write and one read are in progress. The write
 address and the write data are accepted independently and in any order, and
 once either is accepted its ready stays low until the write response is
-accepted. The write takes effect at the clock edge at which bvalid rises, which
-is at the earliest the edge that accepts the second of the two (7).
+accepted. The write takes effect at the clock edge at which bvalid rises,
+which is the edge that accepts the second of the two (7).
 
 A read samples its register at the edge that accepts the read address, so it
-returns the value held just before that edge. rvalid rises at that edge or
-later, and arready stays low until the read data is accepted. Reads and writes
-proceed independently. A read accepted at the same edge at which a write to the
-same register takes effect returns the value from before the write (7). The
-responses are OKAY (0b00) and SLVERR (0b10).
+returns the value held just before that edge. rvalid rises at that edge, and
+arready stays low until the read data is accepted. awready and wready rise
+again at the edge that accepts the write response, and arready at the edge that
+accepts the read data. Reads and writes proceed independently. A read accepted
+at the same edge at which a write to the same register takes effect returns the
+value from before the write (7). The responses are OKAY (0b00) and SLVERR
+(0b10).
 
 5.2 Registers
 -------------
@@ -427,9 +447,14 @@ AXI read and write of one register     The read returns the value from before th
 at one edge                            write's edge is the one at which bvalid rises.
 COMMIT and tcon_frame                  Free when the synchronized request becomes visible to the   5.1, 4.2
                                        core in the cycle of a tcon_frame: the copy is made at
-                                       that frame or at the next one. A tcon_frame fewer than
-                                       4 cycles after a pixel never copies, and the copy waits
-                                       for the next tcon_frame that keeps the gap.
+                                       that frame or at the next one. The request is visible to
+                                       the core from the third clk edge after the edge at which
+                                       the COMMIT takes effect, the fourth when the
+                                       synchronizer's first stage misses. A tcon_frame fewer
+                                       than 4 cycles after an accepted pixel never copies, and
+                                       the copy waits for the next tcon_frame that keeps the
+                                       gap. PENDING falls at most 7 s_axi_aclk cycles and 4 clk
+                                       cycles after the copy.
 Tile beat and read at a macro          The read is never delayed and the latency stays 9. A word   3.4, 3.5
                                        counts as written for a read strobed in cycle s only if
                                        its third beat was transferred in cycle s-4 or earlier,
@@ -460,6 +485,9 @@ limit                                  section 3.4 allows it, and the fetcher wa
 Two strobes in one cycle               tcon_frame wins over tcon_line, which wins over             4.2
                                        tcon_pixel. The others are ignored, an ignored
                                        tcon_pixel gives no output, and STROBE is set.
+Resynchronization and tcon_frame       The tcon_frame counts as the next one, so the reader        3.5
+in one cycle                           counts as having read all of view line 179 until the
+                                       frame's first tcon_line.
 Transfer and a closing port            A transfer that meets the edge at which its port closes     8.1
                                        for a reset does not take place on either side.
 =====================================  ==========================================================  =========

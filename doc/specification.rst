@@ -153,11 +153,10 @@ the latency, when any of these holds:
 The writer keeps its own count of line, word and beat (wl, wa, wb). After a
 core reset or a framing error it discards beats until a beat with tile_sof,
 which is stored as line 0, word 0, beat 0 (section 3.6). Storing that beat is
-a resynchronization. A tile_sof on beat (0, 0, 0) of the writer's own count is
-not one, and the beats discarded before the first tile_sof after a core reset
-do not set STATUS.FRAMING. Each accepted beat
-advances the count: beat 0 to 2, then word 0 to 479, then line 0 to 179, and
-after line 179 line 0 of the next frame.
+a resynchronization. A tile_sof without tile_eol on beat (0, 0, 0) of the
+writer's own count is not one. Each accepted beat advances the count: beat 0
+to 2, then word 0 to 479, then line 0 to 179, and after line 179 line 0 of the
+next frame.
 
 A word is complete when its third beat is accepted. The completed position
 C is the line and word that follow the last complete word, so C = (wl, wa)
@@ -213,8 +212,9 @@ tile_sof must be high on beat (0, 0, 0) and only there. tile_eol must be high
 on beat 2 of word 479 and only there. A beat that breaks either rule sets
 STATUS.FRAMING. If it carries tile_sof it is stored as beat (0, 0, 0). Otherwise
 it and every following beat up to the next tile_sof are accepted and discarded.
-A resynchronization clears the completed position to line 0, word 0, with no
-whole view line completed.
+Discarded beats do not set FRAMING, and the tile_sof beat that ends a discard
+sets it only if it also carries tile_eol. A resynchronization clears the
+completed position to line 0, word 0, with no whole view line completed.
 
 4 Panel strobes
 ===============
@@ -565,8 +565,9 @@ below.
 Layer       Direction  Width     Pitch                            Use
 ==========  =========  ========  ===============================  ============================================
 Metal1      E-W        0.44 um   every row (3.78 um)              cell rails
-Metal5      E-W        2.0 um    6 pairs a macro, 30 um apart     macro grid, crossing the macros' Metal4
-                                                                  supply pins
+Metal5      E-W        2.0 um    a pair every 15 um from an       macro grid, crossing the macros' Metal4
+                                 offset of 3 um, 12 or 13         supply pins
+                                 pairs a macro
 TopMetal1   N-S        3.0 um    a VSS and a VDD strap every      block supply pins, over cells and macros
                                  75.6 um, 8.0 um centre to
                                  centre
@@ -576,8 +577,9 @@ Stacked vias join the Metal1 rails to TopMetal1 at every crossing. Over each
 macro the Metal5 straps cross the Metal4 pins VDD!, VDDARRAY! and VSS!, with
 Via4 at every crossing, and TopVia1 joins them to each TopMetal1 strap above.
 VDD! covers only the 39 um of the macro next to its pin edge and VDDARRAY! the
-rest, so the first Metal5 pair sits 10 um from the pin edge and the others
-cover the array. VDD! and VDDARRAY! both connect to VDD.
+rest. The pitch of 15 um puts at least two pairs over VDD! in either
+orientation, and the others cover the array. A pair spans 6 um of each 15 um,
+about 40% of Metal5 over each macro. VDD! and VDDARRAY! both connect to VDD.
 
 10.2 Static IR drop
 -------------------
@@ -603,7 +605,7 @@ Part                                       Drop per net     Basis
 TopMetal1 straps                           0                pins over their full length
 Via stacks, Metal1 to TopMetal1            about 0.4 mV     about 20 ohm a stack, 17 uA
 Metal1 rail between two straps             about 0.05 mV    75.6 um of 0.44 um rail
-Macro grid                                 under 0.1 mV     about 2.2 mA a macro over 6 straps
+Macro grid                                 under 0.1 mV     about 2.2 mA a macro over 12 straps
 Total                                      under 1 mV       estimate, against 36 mV
 =========================================  ===============  ===================================
 
@@ -897,9 +899,13 @@ Ports                           Period     External     Uncertainty   Inside
 tile_* (north)                  8.51 ns    3.8 ns       0.25 ns       4.46 ns
 tcon_* (south)                  8.51 ns    3.4 ns       0.25 ns       4.86 ns
 s_axi_* (west)                  17.02 ns   8.5 ns       0.25 ns       8.27 ns
-rst_n, scan ports in func       8.51 ns    4.25 ns      0.25 ns       4.01 ns
+scan_en, scan_in, scan_out      8.51 ns    4.25 ns      0.25 ns       4.01 ns
 Every port in shift             40 ns      20 ns        0.25 ns       19.75 ns
 ==============================  =========  ===========  ============  =========
+
+rst_n, s_axi_aresetn and scan_mode have no budget in either mode. Each has no
+external delay on the clock of its domain, and its path to the first register
+is bounded to one func clk period, 8.51 ns.
 
 The tile input registers and the register of tile_ready are placed near the
 north pins, over the control strip. Each strobe input has a register in the
