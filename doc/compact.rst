@@ -9,7 +9,11 @@ Adze-LFVA compact derivative
 The compact derivative (configuration ``lfva_compact``) is release 2.2's
 function at the specification's clocks in a smaller outline: the solid
 fill mode, the settings write lock and REV = 1, since its sources are the
-committed sources with ECO 1's and then ECO 2's patch. It is synthesized
+committed sources with ECO 1's and then ECO 2's patch. ECO 3's patch,
+applied last, makes the writer judge tile_ready by the reader's release
+state as the same edge loads it, so that a strobe that tightens the
+write-behind-read limit holds back the very next beat (specification,
+section 3.5). It is synthesized
 afresh at 8.51 ns (117.5 MHz) with the specification's constraints
 (register clock 17.02 ns, shift 40 ns) and laid out in a die of 2,756.16 x
 687.96 um, 1,896,128 um2, 23.65% less than the frozen outline's 3,113.76 x
@@ -29,8 +33,10 @@ beside the four released configurations.
 Item                   Derivative
 =====================  ==================================================
 Sources                committed RTL, model, testbench and documents with
-                       ECO 1's patch, then ECO 2's, in ``build/compact/src``
-Bench                  release 2.2's (ECO 2's patched bench, locked)
+                       ECO 1's patch, then ECO 2's and ECO 3's, in
+                       ``build/compact/src``
+Bench                  release 2.2's (ECO 2's patched bench, locked) with
+                       ECO 3's directed test of the hold-back at a strobe
 Constraints            the specification's: ``constraints/lfva_func.sdc``
                        (clk 8.51 ns, s_axi_aclk 17.02 ns) and
                        ``lfva_shift.sdc`` (both clocks 40 ns)
@@ -44,8 +50,11 @@ Synthesis              27,478 cells, 2,862 registers (release 2.1's 2,861
                        and the LOCK flop), 372,878 um2 of standard cells
 =====================  ==================================================
 
-No RTL change was needed beyond the two patches, so ``eco/`` holds no
-third patch.
+``eco/eco3.patch`` changes the strobe unit alone in the RTL: its release
+outputs to the writer are the values that its registers load at the next
+edge. In the bench it adds the test hold_back, run with framing and
+underrun, and takes out the scoreboard's allowance of one beat after a
+reader move. The released configurations build without it.
 
 2 Outline
 =========

@@ -2,11 +2,12 @@
 # compact.mk  Build, checks and sign-off of the compact derivative
 # ======================================================================
 
-# The compact derivative is release 2.2's function built afresh from
-# synthesis to GDS at the specification's clocks in a smaller outline. Its
-# sources are the committed sources with ECO 1's and then ECO 2's patch,
-# in a copy of their own, and it runs the flow's own stages in a build
-# folder of its own with the settings of flow/config_compact.mk.
+# The compact derivative is release 2.2's function with ECO 3's mend of
+# the write-behind-read ready, built afresh from synthesis to GDS at the
+# specification's clocks in a smaller outline. Its sources are the
+# committed sources with ECO 1's, ECO 2's and then ECO 3's patch, in a copy
+# of their own, and it runs the flow's own stages in a build folder of its
+# own with the settings of flow/config_compact.mk.
 
 CPT         = $(PROJECT)/build/compact
 CPT_SRC     = $(CPT)/src
@@ -28,7 +29,7 @@ compact-source: $(CPT_STAMPS)/source.done
 # ECO 1 and ECO 2 build from are never touched. The patched design file
 # keeps the specification's clocks and names the copy's files and the
 # derivative's settings.
-CPT_SOURCES = $(PROJECT)/eco/eco1.patch $(PROJECT)/eco/eco2.patch $(PROJECT)/flow/compact.mk \
+CPT_SOURCES = $(PROJECT)/eco/eco1.patch $(PROJECT)/eco/eco2.patch $(PROJECT)/eco/eco3.patch $(PROJECT)/flow/compact.mk \
               $(PROJECT)/design.json \
               $(sort $(wildcard $(PROJECT)/rtl/* $(PROJECT)/model/* $(PROJECT)/tb/* $(PROJECT)/doc/*.rst))
 
@@ -43,6 +44,7 @@ $(CPT_STAMPS)/source.done: $(CPT_STAMPS)/source.hash
 	cp $(PROJECT)/doc/*.rst $(CPT_SRC)/doc/
 	patch -p1 -s --no-backup-if-mismatch -d $(CPT_SRC) < $(PROJECT)/eco/eco1.patch
 	patch -p1 -s --no-backup-if-mismatch -d $(CPT_SRC) < $(PROJECT)/eco/eco2.patch
+	patch -p1 -s --no-backup-if-mismatch -d $(CPT_SRC) < $(PROJECT)/eco/eco3.patch
 	sed -E -e 's#"((rtl|tb|model|tests|doc)/[^"]*)"#"build/compact/src/\1"#' \
 	    -e 's#\+cases_dir=tests/#+cases_dir=build/compact/src/tests/#' \
 	    -e 's#"flow/config\.mk"#"flow/config_compact.mk"#' $(CPT_SRC)/design.json > $(CPT_DESIGN)

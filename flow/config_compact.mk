@@ -2,12 +2,12 @@
 # config_compact.mk  Settings of the compact derivative, by stage
 # ======================================================================
 
-# The compact derivative is release 2.2's function (the sources with ECO
-# 1's and ECO 2's patches, the copy that compact-source makes) built
-# afresh from synthesis to GDS at the specification's clocks, in an
-# outline smaller than the frozen one. The outline's derivation is in the
-# derivative's document, section 2; the grade's settings that it keeps
-# are the grade's document's.
+# The compact derivative is release 2.2's function with ECO 3's mend (the
+# sources with ECO 1's, ECO 2's and ECO 3's patches, the copy that
+# compact-source makes) built afresh from synthesis to GDS at the
+# specification's clocks, in an outline smaller than the frozen one. The
+# outline's derivation is in the derivative's document, section 2; the
+# grade's settings that it keeps are the grade's document's.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ----------------------------------------------------------------------

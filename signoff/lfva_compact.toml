@@ -5,9 +5,10 @@
 include = "signoff/lfva_compact.limits.toml"
 design  = "build/compact/src/lfva_compact.design.json"
 
-# Release 2.2's function (the sources with ECO 1's and ECO 2's patches)
-# synthesized afresh at the specification's clocks and laid out in the
-# compact outline, both built by make compact-final
+# Release 2.2's function with ECO 3's mend (the sources with ECO 1's,
+# ECO 2's and ECO 3's patches) synthesized afresh at the specification's
+# clocks and laid out in the compact outline, both built by make
+# compact-final
 [files]
 synth = "build/compact/lfva/synth/lfva.v"
 def   = "build/compact/lfva/final/lfva.def"
@@ -281,4 +282,11 @@ fails = "bench"
 [[fault]]
 name  = "compact_framing_pending"
 patch = "tests/faults/compact/compact_framing_pending.patch"
+fails = "bench"
+
+# The directed test of the hold-back at a strobe fails on the writer of
+# releases 1.1 to 2.2
+[[fault]]
+name  = "compact_hold_back_lag"
+patch = "tests/faults/compact_hold_back_lag.patch"
 fails = "bench"
