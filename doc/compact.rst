@@ -223,7 +223,8 @@ the final GDS, and sign-off's ir item judges the static IR drop per rail.
 The tree is release 1.1's, built by the tree builder with the data paths
 in view at the specification's slew aim of 0.18 ns at slow and the kit's
 fanout limit of 8, with the grade's additions: the SRAM clock lead placed
-within 0.03 ns of 0.80 ns, late clock gates fed from earlier taps, and
+within 0.03 ns of 0.76 ns (it reads up to 0.09 ns longer at slow once
+routed, on sign-off's parasitics), late clock gates fed from earlier taps, and
 double spacing on every trunk net of the trees, the grade's trunk rule,
 so that later changes in metal alone can meet an arrival bound. The
 grade's own tree (built without the data paths, a buffer at its root)

@@ -48,7 +48,10 @@ G32 are the cases that ECO 2 settles, a change in metal alone on release
 are the cases that the compact derivative settles or leaves open, release 2.2's function
 at 117.5 MHz in a smaller outline (Adze-LFVA compact derivative, cited as
 compact derivative with its section, and its trial record, cited with its
-trials).
+trials). Rows J1 to J3 are the cases that ECO 3 and the constraints settle
+for release 3.0, found after release 2.2 by working the interface's
+acceptance rule, the shift mode and the limits against the released RTL
+and constraints (ECO 3's run record, cited with its section).
 
 The faults and their fixes are listed below.
 
@@ -478,4 +481,18 @@ H11   The grade's tree in the compact outline took  serious   Release 1.1's tree
 H12   The pins must keep release 1.2's order along  minor     None yet: with release 1.2's order the trees  Trials O1 to O6; open
       each edge; the pin placer chose a new one.              tried missed power, skew or the leads
                                                               (compact derivative, section 4).
+J1    A tcon_frame in cycle F with the writer       serious   The strobe unit gives the writer the release  +test=hold_back in the line
+      inside view line 1 leaves tile_ready high               values that its registers load at the next    framing,underrun,hold_back;
+      in F+1: one beat of view line 1 is taken                edge (ECO 3, eco/eco3.patch); the             fault compact_hold_back_lag
+      after the strobe, and a beat 0 so taken                 scoreboard's allowance of that beat is taken  (ECO 3 record, section 1)
+      overwrites a word of view line 0 that the               out.
+      next frame reads on panel lines 0 to 3.
+J2    The shift constraints held scan_en at 1, so   serious   scan_en is free in shift. Setup between the   Sign-off slack, constrained
+      no mode timed scan_en's tree; freed, its                domains is timed as within one clock, hold    and exceptions on every
+      delay against one clock reached the other               between them is left out as in func           configuration (ECO 3 record,
+      domain's flops as a crossing with the 20 ns             (integration notes, section 3.4).             section 2)
+      budget inside the 8.51 ns bound.
+J3    The locked limits said 64,000 cells, so the   minor     The limits say 32,000 cells, and every        Sign-off size (run
+      size check allowed 96,000 synthesized cells             configuration's synthesis (about 27,500)      signoff-3.0)
+      where the requirements plan about 32,000.               stays under the bound of 48,000.
 ====  ============================================  ========  ============================================  ==============================

@@ -315,7 +315,13 @@ resets at any time (section 4.1). scan_mode is static while a mode lasts.
 
 Inside the block, every path from one clock to the other is bounded to
 8.51 ns (one clk period) with the clock latency ignored, and has no hold
-check. Sign-off found 588 crossings in signoff-1.1, listed below. Apart from
+check, in the func and capture modes. In the shift mode both clocks come
+from the tester's shift clock in phase, so setup between them is timed as
+within one clock at 40 ns, and hold between them is not checked, because
+only scan paths capture while shifting and no chain crosses a domain.
+scan_en has the shift budget against each clock and reaches every scan flop
+and clock gate through its own buffer tree, which the shift mode times for
+setup and hold. Sign-off found 588 crossings in signoff-1.1, listed below. Apart from
 the asynchronous inputs above, no crossing reaches a port, so the chip has
 none of its own to constrain.
 
@@ -793,8 +799,9 @@ scan_out[0]                                     s_axi_aclk   14.80   10.85      
 The shift mode keeps 20 ns outside on 40 ns clocks at every port. rst_n,
 s_axi_aresetn and scan_mode have no budget, and their paths from the pin
 to the first register are bounded to 7.40 ns, one core period, in every
-mode. Every path from one clock to the other has the same bound. Both
-bounds ignore the clock latency and have no hold check, as section 3.4
+mode. Every path from one clock to the other has the same bound in the
+func mode. Both bounds ignore the clock latency and have no hold check, and
+the shift mode times the paths between the clocks, as section 3.4
 describes.
 
 Sign-off's slack on the grade is given below.

@@ -104,7 +104,7 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 
 # Release 1.1's tree (built with the data paths in view, at the
 # specification's slew aim of 0.18 ns), with the grade's late gates, lead
-# placement within 0.03 ns of 0.80 ns and trunk rule, and the early
+# placement within 0.03 ns of 0.76 ns and trunk rule, and the early
 # leaves delayed. The grade's tree (built without the data paths, a
 # buffer at the root) took 3.71 mW in the clock network by sign-off's
 # power item in this outline, over the goal of 3.4 mW, and at the
@@ -113,7 +113,10 @@ export LFVA_SPARE_CELLS  = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g
 # early, and with the early leaves delayed before the leads are placed it
 # takes 3.14 mW with 0.177 ns of skew on sign-off's parasitics (the
 # derivative's trial record, trials T1 to T8)
-export LFVA_SRAM_LEAD         = 0.80
+# The lead is placed on the tree stage's estimates and reads up to 0.09 ns
+# longer at slow once routed, on sign-off's parasitics, so it is placed at
+# 0.76 ns to land inside the window of 0.7 to 0.9 ns.
+export LFVA_SRAM_LEAD         = 0.76
 export LFVA_SRAM_LEAD_RANGE   = 0.03
 LFVA_CTS_TIMING               = 1
 export LFVA_LATE_GATES        = 1

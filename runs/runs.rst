@@ -45,6 +45,7 @@ verify-3.0      final   +0.390     0.000     +0.143     0         0        2,397
 verify-3.0b     final   +0.390     0.000     +0.143     0         0        2,397,231
 compact-trials  final   +0.620     0.000     +0.140     2         0        1,865,820
 record-compact  final   +0.620     0.000     +0.140     2         0        1,865,820
+record-3.0      final   +0.235     0.000     +0.142     5         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -185,3 +186,10 @@ overflow is the count of gcell edges over the router's adjusted capacity,
 all with free tracks; no edge is short of tracks. record-compact is the
 derivative's sign-off with ``--record`` on that layout, after the stopped
 or failed runs record-compact-a, -b and -c of the same record.
+
+Release 3.0 is then the derivative with ECO 3's mend of the write-behind-
+read ready, and every configuration's shift mode times scan_en. record-3.0
+is the derivative's sign-off with ``--record`` of the layout rebuilt with
+ECO 3's netlist and the SRAM lead placed at 0.76 ns, with the shift-mode
+trials S0 to S3, the directed test's runs and the lead aims before it
+(``eco3.rst``).

@@ -1,0 +1,157 @@
+.. ======================================================================
+.. eco3.rst  ECO 3, scan_en in shift and the derivative's new layout
+.. ======================================================================
+
+=========================================================
+ECO 3, the shift mode's scan_en and the derivative's runs
+=========================================================
+
+Three repairs went into one layout change and one round of sign-off: the
+writer's ready after a strobe that tightens the write-behind-read limit
+(ECO 3), the timing of scan_en in the shift mode of every configuration,
+and the planned cell count of the locked limits (32,000 cells, so that
+sign-off's size check allows 48,000 synthesized cells). The runs are
+listed in the runs table as eco3-test, shift-trials, record-3.0 and
+signoff-3.0.
+
+1 The ready after a strobe (eco3-test)
+======================================
+
+Cause. The writer loads ``tile_ready_q`` from the permission of the next
+beat, which read the reader's release state (``release_active_q``,
+``view_next_q``, ``view_after_q``, ``release_words_q``) as registered. Those
+registers take a strobe at the same edge as ``tile_ready_q``, so the ready
+for cycle F+1 was judged by the reader's state from before a tcon_frame in
+cycle F, and one beat of view line 1 was accepted in F+1. The frozen
+scoreboard allowed exactly that beat ("a registered tile_ready cannot
+follow that strobe any sooner"), so no test saw it.
+
+Fix. ``eco/eco3.patch``, applied after ECO 2's, gives the writer the values
+that the strobe unit's release registers load at the next edge. The writer
+itself is unchanged: its own position and buffer terms were already the
+next cycle's. The patch also adds the directed test hold_back to the bench,
+run in the line ``+test=framing,underrun,hold_back`` (sign-off allows 12
+bench runs, and the design file has 12), ends a failed bench run on an
+error so that the simulator's exit code carries the verdict, and takes out
+the scoreboard's allowance.
+
+The test stores view line 0, releases it with panel lines 0 to 2 of 1,920
+pixels and lines 3 and 4 of 8, and about 380 cycles later puts a
+tcon_frame in the cycle after a third beat, so that the beat in F+1 would
+be beat 0 of word w of view line 1 (F = 7876, w = 129 at seed 1). It checks
+tile_ready low from F+1, one beat in F to F+3, no beat until panel line 3
+reads word w, data from word w on panel lines 0 to 3, exactly 4w underrun
+reads, and every pixel against the reference model.
+
+==========================================  ===============================  ==========
+Run (simulator and Verilator alike)         First errors                     Verdict
+==========================================  ===============================  ==========
+release 2.2's RTL, seed 1                   tile_ready is 1 in cycle 7877;   8 errors
+                                            beat of view line 1 accepted in
+                                            cycle 7877; word 129 of view
+                                            line 0 gives zero samples on
+                                            panel lines 0 to 3; 520
+                                            underrun reads, 516 expected
+release 2.2's RTL, seeds 2 to 5             the same                         fail
+ECO 3's RTL, seeds 1 to 5                   none                             pass
+ECO 3's RTL, the 12 bench lines             none                             pass
+==========================================  ===============================  ==========
+
+On release 2.2's RTL the other 11 bench lines still pass, and sign-off's
+bench check (``--only design,bench`` on a scratch copy) failed on the line
+``framing,underrun,hold_back`` alone. The fault ``compact_hold_back_lag``
+of the derivative's sign-off plants the old outputs in the derivative's
+copy and must turn its bench check to a failure in every sign-off run.
+
+Not run: TAPS = 3 and 5 (the bench takes no parameter), and the tcon_line
+case, in which the writer is three view lines ahead after the fetcher has
+fallen a frame behind; the mend covers it by the same outputs, but no
+directed test drives it.
+
+2 scan_en in the shift mode (shift-trials)
+==========================================
+
+The shift constraints of both clock grades held scan_en at 1 by case
+analysis, so no mode timed its tree. Each trial below dropped that case
+analysis, kept scan_mode at 1, and ran ``signoff run --only
+slack,constrained,exceptions,sdc`` on release 1.1's final layout (and
+trial S2 on the derivative's too).
+
+====  ====================================  ==========================================
+Try   Shift constraints                     Result
+====  ====================================  ==========================================
+S0    scan_en free, nothing else            setup -15.051 ns at slow: scan_en's delay
+                                            against s_axi_aclk reaches core flops as a
+                                            crossing under the 8.51 ns bound with the
+                                            20 ns budget in it; 2,780 endpoints miss
+S1    S0 with false paths on the two        slack passes; constrained fails (crossings
+      mixed pairings through scan_en        without a bound) and exceptions fails
+                                            (the two false paths match no path)
+S2    S0, both clocks timed as one          constrained, exceptions, sdc pass; hold
+      (crossing bounds taken off)           misses by 0.721 ns (release 1.1) and 0.545
+                                            ns (derivative) on functional crossings
+                                            such as ``coef_q`` into the lanes and
+                                            ``event_seen_q`` into its synchronizer
+S3    S2 for setup, hold between the        every item passes (kept)
+      domains unchecked as in func
+====  ====================================  ==========================================
+
+S3 is physical for a scan test: both clocks come from the tester's shift
+clock in phase, only scan paths capture while shifting, and no chain
+crosses a domain. On release 1.1's layout scan_en's 2,780 scan enable pins
+have +18.5 ns of setup and +0.294 ns of hold at fast (+0.776 ns at slow).
+The flow reads only the func constraints, and the four released final DEFs
+rebuilt with the change equal run signoff-2.2's byte for byte. The four
+released configurations' timing figures of the record were renewed with
+``--only slack,constrained,exceptions,sdc --record``: timed endpoints rose
+from 13,656 to 16,436 on release 1.1 (the functional paths of the shift
+mode are now timed), and the exceptions fell from 10 to 9. No slack moved.
+
+3 The derivative's new layout (record-3.0)
+==========================================
+
+The derivative was built afresh with ECO 3's patch (27,514 synthesized
+cells, 42 more than before). With the lead still placed at 0.80 ns (final
+DEF md5 f7f68007...), a sign-off with ``--record`` of every check but the
+faults passed, but the project's lead check failed: lane 2's macros had a
+mean lead of 0.904 and 0.905 ns at slow on sign-off's parasitics, against
+0.7 to 0.9 ns, where the tree stage had placed them at 0.811 and 0.818 ns
+(the routed lead reads up to 0.09 ns longer). Three aims below the
+window's middle were built in scratch work trees at four threads and read
+with sign-off's parasitics, power, slack and clocks.
+
+=============  ========  ===========  ===========  ==========  ============  ========
+Lead aim (ns)  DEF md5   Lead means,  clk skew,    Setup,      Power /       Overflow
+                         slow (ns)    slow / fast  slow (ns)   clock (mW)    (edges)
+=============  ========  ===========  ===========  ==========  ============  ========
+0.80           f7f68007  0.777-0.905  0.149 /      +0.526      31.525 /      2
+                                      0.070                    3.222
+0.78           58bd1ecf  0.788-0.859  0.180 /      +0.653      31.617 /      8
+                                      0.086                    3.304
+0.77           ef55b2d4  0.784-0.821  0.139 /      +0.498      31.635 /      4
+                                      0.078                    3.292
+0.76 (kept)    84204334  0.781-0.832  0.151 /      +0.186      31.543 /      5
+                                      0.070                    3.283
+=============  ========  ===========  ===========  ==========  ============  ========
+
+Aims of 0.77 and 0.78 ns missed the derivative's power goal of 31.6 mW by
+0.035 and 0.017 mW; the tree's chaotic response to the aim moves the
+clock network's power by about 0.08 mW between builds. 0.76 ns is kept:
+``make compact-final`` in the development folder at eight threads gave the
+same DEF (84204334...). Its worst setup path runs from tcon_frame to the
+tile_ready register (+0.186 ns at slow, 3.8 ns of logic in 18 levels after
+the input buffer), which meets the south budget of 3.4 ns; the worst path
+inside the lanes has +0.281 ns. Global routing leaves 5 gcell edges over
+the adjusted capacity, none short of tracks, where the layout before ECO 3
+left 2; the detailed route is clean.
+
+Run record-3.0 is ``signoff run signoff/lfva_compact.toml -j 14 --record
+--only lock,design,bench,size,placement,routing,power,slack,constrained,
+exceptions,sdc,clocks,electrical,goals,record`` on that layout: every
+check run passed, the goals included (power 31.543 mW, setup +0.186 ns,
+hold +0.139 ns), and it wrote the derivative's rows of
+``runs/signoff.csv``. The checks left out there (coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, ir, drc,
+lvs, corners, parasitics and the faults) passed on the 0.80 ns layout of
+the same netlist, the faults aside, and run in full in the clean run
+signoff-3.0.
