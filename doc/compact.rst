@@ -46,8 +46,8 @@ Settings               ``flow/config_compact.mk``, which includes release
 Sign-off               ``signoff/lfva_compact.toml``, with the locked
                        limits of the compact outline (die at most
                        1,900,000 um2)
-Synthesis              27,478 cells, 2,862 registers (release 2.1's 2,861
-                       and the LOCK flop), 372,878 um2 of standard cells
+Synthesis              27,520 cells, 2,862 registers (release 2.1's 2,861
+                       and the LOCK flop), 372,753 um2 of standard cells
 =====================  ==================================================
 
 ``eco/eco3.patch`` changes the strobe unit alone in the RTL: its release
@@ -234,8 +234,9 @@ buffers as delay lines to keep their lead. Release 1.1's tree is shallower
 and lighter, but its builder spends skew on the data paths, and some
 leaves in the strip and in lanes 0 and 2 came in early (0.206 ns of clk
 skew at slow). One buffer or delay cell in front of each leaf whose
-registers come in more than 0.05 ns before the clock's mean
-(``flow/early_leaves.tcl``) brings these within 0.04 ns of it. The trials
+registers come in more than 0.07 ns before the clock's mean
+(``flow/early_leaves.tcl``) brings these within 0.04 ns of it; each such
+cell counts against the tree's 600 cells. The trials
 are in the derivative's trial record, section 3.
 
 7 Spare cells and scan

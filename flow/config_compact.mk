@@ -125,13 +125,14 @@ export LFVA_LATE_GATE_MARGIN  = 0.05
 export LFVA_LATE_GATE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export LFVA_TRUNK_SPACING     = *2
 
-# A leaf whose registers come in more than 0.05 ns before the clock's
+# A leaf whose registers come in more than 0.07 ns before the clock's
 # mean on the tree's estimates gets one cell in front of it, a buffer or
 # a delay cell, whichever brings its registers nearest the mean
-# (flow/early_leaves.tcl, named in LFVA_CTS_SCRIPTS for the stage's hash)
+# (flow/early_leaves.tcl, named in LFVA_CTS_SCRIPTS for the stage's hash).
+# Each such cell counts against the tree's 600 cells.
 export LFVA_EARLY_LEAVES      = 1
 export LFVA_EARLY_LEAF_CLOCK  = clk
-export LFVA_EARLY_LEAF_MARGIN = 0.05
+export LFVA_EARLY_LEAF_MARGIN = 0.07
 export LFVA_EARLY_LEAF_CELLS  = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
                                 sg13g2_dlygate4sd3_1
 LFVA_CTS_SCRIPTS              = $(FLOW_DIR)/early_leaves.tcl

@@ -258,6 +258,17 @@ more than 0.08 ns after the mean. None was signed off in
 this work; the kept layout keeps the pin placer's order, and the order
 is listed as open.
 
+With ECO 3's netlist, O5's settings were built again with early leaves
+from 0.03 ns that also take a leaf driven by a clock gate (a cell in front
+of the gate's clock pin), and the SRAM lead placed at 0.76 ns (O7) or
+0.80 ns (O8), each read with sign-off's parasitics (``--only
+slack,clocks,power``) and the project's lead and clock checks. No leaf
+was then more than 0.03 ns early, but the trees came out heavier: the
+clock network took 4.07 and 3.94 mW and the block 32.48 and 32.23 mW,
+over the goals of 3.4 and 31.6 mW. O7 left lane 0's ``u_sram_lo`` lead at
+0.667 ns; O8 met the leads (0.778 to 0.820 ns) and clk skew (0.080 /
+0.062 ns). The change to the early leaves was not kept.
+
 5 Sign-off runs
 ===============
 
