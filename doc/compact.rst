@@ -248,61 +248,63 @@ spare flops outside the chains. Scan is full: eight chains of one clock
 each, every functional flop in a chain, the LOCK flop a functional flop
 of the register clock's chain.
 
-The spare check finds 572 spare cells in 44 groups, 1.80% of the logic
-cells, every placement site within 174.9 um of a group, and no spare flop
-on a chain. The eight chains hold 326 to 363 flops; the register clock's
+The floorplan check finds 792 spare cells with the spare flops (13,013
+um2), and no spare flop on a chain. The eight chains hold 326 to 368 flops; the register clock's
 chain of 326 holds the LOCK flop, and the scan shift simulation returns
 its pattern through each.
 
 8 Comparison with release 1.2
 =============================
 
-The figures of the derivative are run record-compact's (sign-off, and the
+The figures of the derivative are run record-3.0b's (sign-off, and the
 project's checks on sign-off's parasitics), those of release 1.2 run
-signoff-2.2's and the README's; the lane stages of both are the project's
-lane-slack check on the flow's extraction, since release 1.2's sign-off
-parasitics were not kept.
+signoff-2.2's and the README's. The lane stages of release 1.2 are the
+project's lane-slack check on the flow's extraction, since its sign-off
+parasitics were not kept, and the derivative's are the same check on
+sign-off's parasitics.
 
 =========================================  ===================  ===================
 Figure                                     Release 1.2          Compact derivative
 =========================================  ===================  ===================
 Die                                        2,483,473 um2        1,896,128 um2
-Utilization after repair, macros counted   56.9%                73.2%
-Wire length (sign-off)                     2,283,700 um         2,170,750 um
+Utilization after repair, macros counted   56.9%                73.9% with spares
 Worst setup of each lane stage group at
-slow, flow's extraction, lane 0 / 1 / 2:
-  u_weight stage 2                         1.481 / 1.788 /      1.264 / 1.628 /
-                                           1.689 ns             1.667 ns
-  u_weight stage 3                         1.321 / 1.097 /      0.766 / 0.791 /
-                                           1.136 ns             1.074 ns
-  u_blend other                            0.921 / 0.899 /      0.851 / 0.722 /
-                                           0.922 ns             1.042 ns
-  u_weight other                           0.942 / 0.931 /      0.851 / 0.768 /
-                                           0.914 ns             0.869 ns
-  u_phase other                            1.151 / 1.189 /      1.456 / 1.303 /
-                                           0.984 ns             1.230 ns
-Setup, func at slow (sign-off)             +0.771 ns            +0.577 ns
-Power, workload, typical (sign-off)        31.464 mW            31.258 mW
-Clock network power (sign-off)             3.30 mW              3.136 mW
-Clock tree cells                           573                  545
-clk skew, slow / fast                      0.142 / 0.076 ns     0.177 / 0.059 ns
-Static IR drop (sign-off)                  0.655 mV             3.79 mV (0.32%)
+slow, lane 0 / 1 / 2:
+  u_weight stage 2                         1.481 / 1.788 /      1.319 / 1.817 /
+                                           1.689 ns             1.411 ns
+  u_weight stage 3                         1.321 / 1.097 /      0.931 / 1.105 /
+                                           1.136 ns             1.194 ns
+  u_blend other                            0.921 / 0.899 /      0.690 / 0.555 /
+                                           0.922 ns             0.533 ns
+  u_weight other                           0.942 / 0.931 /      0.647 / 0.604 /
+                                           0.914 ns             0.968 ns
+  u_phase other                            1.151 / 1.189 /      1.460 / 1.088 /
+                                           0.984 ns             1.149 ns
+Setup, func at slow (sign-off)             +0.771 ns            +0.247 ns
+Power, workload, typical (sign-off)        31.464 mW            31.518 mW
+Clock network power (sign-off)             3.30 mW              3.280 mW
+Clock tree cells                           573                  600
+clk skew, slow / fast                      0.142 / 0.076 ns     0.157 / 0.080 ns
+Static IR drop (sign-off)                  0.655 mV             1.96 mV (0.16%)
 =========================================  ===================  ===================
 
 The derivative's lane stages keep less slack than release 1.2's: release
 1.1's layout was repaired to +0.75 ns at slow (its ECO stage's target),
 the derivative's, like the grade's, to 0 ns with 0.2 ns for sign-off's
-parasitics. The IR drop is higher since the rails reach the straps through
-via stacks two columns wide (section 5); it stays far within 3%.
+parasitics. Its worst path overall runs from tcon_frame through ECO 3's
+next-state release logic to the tile_ready register. The IR drop is
+higher since the rails reach the straps through via stacks two columns
+wide (section 5); it stays far within 3%.
 
 9 Open items
 ============
 
 - Release 1.2's pin order along each edge (section 4).
-- The kept layout's global route leaves 2 gcell edges over the router's
+- The layout's global route leaves 7 gcell edges over the router's
   adjusted capacity, with free tracks and no edge short of tracks; the
-  rule of zero overflow before detailed routing is missed by them (the
-  trial record, trial C7).
-- clk skew at slow keeps 0.007 ns to its bound of 0.184 ns.
-- The clean run of ``make signoff`` with the derivative in a third lane
-  has not been made, so its run time is not measured.
+  rule of zero overflow before detailed routing is missed by them.
+- The tree has exactly its 600 cells, and power keeps 0.08 mW to its goal
+  of 31.6 mW; the tree's results move by a few cells and about 0.08 mW
+  between builds.
+- The clean run of ``make signoff`` of the layout with the early leaves
+  delayed from 0.07 ns has not been made.

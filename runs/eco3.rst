@@ -155,3 +155,88 @@ gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, ir, drc,
 lvs, corners, parasitics and the faults) passed on the 0.80 ns layout of
 the same netlist, the faults aside, and run in full in the clean run
 signoff-3.0.
+
+4 The clean run (signoff-3.0)
+=============================
+
+Run signoff-3.0 is ``make signoff`` in a fresh clone of the release
+commit de55726 under ``/var/cache`` with an empty build folder and the
+defaults (eight threads for the layout flow, three lanes of five threads
+for the sign-off command). It started at 02:27 UTC. The five builds took
+eight minutes and gave the final DEFs of run signoff-2.2 for the four
+released configurations byte for byte (44e71b4c..., 4ee309c4...,
+1a412a21..., 0bf0f1a6...) and record-3.0's for the derivative
+(84204334...).
+
+======================================  ==============  ==============  ==========================
+Step                                    Lane            Ended (UTC)     Verdict
+======================================  ==============  ==============  ==========================
+Sign-off of lfva (release 1.1)          release         03:16, 41 min   SIGNOFF PASS, 30 passed
+Sign-off of lfva_135 (the grade)        grade           03:42, 67 min   SIGNOFF PASS, 31 passed
+Sign-off of lfva_135_eco2 (ECO 2)       compact         03:53, 78 min   SIGNOFF PASS, 31 passed
+Sign-off of lfva_eco1 (ECO 1)           release         04:41           SIGNOFF PASS, 31 passed
+Sign-off of lfva_compact (release 3.0)  compact         05:20, 87 min   SIGNOFF FAIL, 29 passed,
+                                                                        faults 21 of 22
+======================================  ==============  ==============  ==========================
+
+In each run the lock check was not applicable, since the clone has no
+locked files beside it; ``signoff run --only lock`` of each configuration
+in the development checkout at the same commit passed (run lock-3.0).
+
+The derivative failed on its faults item alone. The fault
+tree_cells_extra_buffers adds 60 clock buffers to the final DEF and must
+turn the project's tree-cell check from a pass to a failure, but the
+check failed on the clean layout already::
+
+    FAIL: 604 tree cells, above the limit of 600
+
+The layout rebuilt with ECO 3's netlist has 592 clock buffers and 12
+gates, where the layout before ECO 3 had 545 tree cells, and the tree-cell
+check had not been run on it before the release run. Its other checks and
+goals passed: power 31.543 mW, clock network 3.283 mW, setup +0.186 ns,
+hold +0.139 ns, the leads and clk skew as record-3.0, and the fault
+compact_hold_back_lag failed the bench as it must ("tile_ready is 1 in
+cycle 108640, after tcon_frame in cycle 108639").
+
+Lead aims of 0.74, 0.75 and 0.79 ns, and 0.76 ns placed within 0.02 or
+0.04 ns, gave 602 to 606 tree cells (final DEFs 8420e550..., 07ab0282...,
+9086d3d6..., 247cd414..., b04c489b...). The 23 early leaves that the tree
+stage delays each take one cell, so their margin was raised:
+
+============  ========  ==========  ===========  ==========  ==========  ========
+Early-leaf    DEF md5   Leaves      Tree cells   clk skew,   Setup,      Power
+margin (ns)             delayed                  slow/fast   slow (ns)   (mW)
+============  ========  ==========  ===========  ==========  ==========  ========
+0.05          84204334  23          604          0.151 /     +0.186      31.543
+                                                 0.070
+0.07 (kept)   bef2ebd3  19          600          0.157 /     +0.247      31.518
+                                                 0.080
+0.08          fde80036  10          591          not read    +0.684      31.702
+============  ========  ==========  ===========  ==========  ==========  ========
+
+From 0.07 ns the tree keeps to its 600 cells, and the leads (0.741 to
+0.889 ns a flop, every macro's mean inside 0.7 to 0.9 ns), skew, power
+and timing meet their targets; from 0.08 ns the power goal is missed.
+Global routing of the kept layout leaves 7 gcell edges over the adjusted
+capacity, none short of tracks. ``make compact-final`` in the development
+folder at eight threads gave the same DEF (bef2ebd3...).
+
+Run record-3.0b is ``signoff run signoff/lfva_compact.toml -j 13 --record``
+on commit 0993bf1, on that layout, with ``make compact-checks`` beside it
+on its parasitics. Every check but the faults passed (setup +0.247 ns,
+shift +0.954 ns, hold +0.136 ns, power 31.518 mW, clock network 3.280
+mW, IR drop 1.96 mV, DRC and LVS clean); the faults were still running
+when this record was written, and so were the project's checks after the
+four-state simulation (the latency with fill on, the spare cells, the
+tree's cells and the power estimate). The own checks that had run passed:
+floorplan, clocks (clk skew 0.157 / 0.080 ns), SRAM leads (0.741 to
+0.889 ns, hold into the macros +0.444 / +0.136 ns), capture distance
+(54.5 um), TopMetal2, lane slack, clones, latency (9 cycles), scan shift
+and four-state. The tree-cell check passed on the same DEF in the
+scratch build (600 cells).
+
+In run signoff-3.0 every own step of release 1.1, the grade and ECO 2
+passed, and ECO 1's arrival check failed on release 1.2's listed miss as
+in every release run since release 1.2. The four released configurations'
+sign-offs and own steps ended at 06:26, 4.0 hours after the start; the
+derivative's own steps, on the layout that failed, ran on after it.

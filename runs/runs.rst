@@ -46,6 +46,8 @@ verify-3.0b     final   +0.390     0.000     +0.143     0         0        2,397
 compact-trials  final   +0.620     0.000     +0.140     2         0        1,865,820
 record-compact  final   +0.620     0.000     +0.140     2         0        1,865,820
 record-3.0      final   +0.235     0.000     +0.142     5         0        1,865,820
+signoff-3.0     final   +0.235     0.000     +0.142     5         0        1,865,820
+record-3.0b     final   +0.281     0.000     +0.141     7         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -192,4 +194,8 @@ read ready, and every configuration's shift mode times scan_en. record-3.0
 is the derivative's sign-off with ``--record`` of the layout rebuilt with
 ECO 3's netlist and the SRAM lead placed at 0.76 ns, with the shift-mode
 trials S0 to S3, the directed test's runs and the lead aims before it
-(``eco3.rst``).
+(``eco3.rst``). signoff-3.0 is ``make signoff`` from a fresh clone of the
+release commit de55726: SIGNOFF PASS for the four released configurations
+and SIGNOFF FAIL for the derivative, whose tree had 604 cells against 600;
+its row gives the derivative. record-3.0b is the derivative's sign-off
+with ``--record`` after the early leaves were delayed from 0.07 ns.
