@@ -225,8 +225,8 @@ Run record-3.0b is ``signoff run signoff/lfva_compact.toml -j 13 --record``
 on commit 0993bf1, on that layout, with ``make compact-checks`` beside it
 on its parasitics. Every check but the faults passed (setup +0.247 ns,
 shift +0.954 ns, hold +0.136 ns, power 31.518 mW, clock network 3.280
-mW, IR drop 1.96 mV, DRC and LVS clean); the faults were still running
-when this record was written, and so were the project's checks after the
+mW, IR drop 1.96 mV, DRC and LVS clean); it was stopped at 06:47 UTC
+while its faults ran, and so were the project's checks after the
 four-state simulation (the latency with fill on, the spare cells, the
 tree's cells and the power estimate). The own checks that had run passed:
 floorplan, clocks (clk skew 0.157 / 0.080 ns), SRAM leads (0.741 to
