@@ -48,6 +48,7 @@ record-compact  final   +0.620     0.000     +0.140     2         0        1,865
 record-3.0      final   +0.235     0.000     +0.142     5         0        1,865,820
 signoff-3.0     final   +0.235     0.000     +0.142     5         0        1,865,820
 record-3.0b     final   +0.281     0.000     +0.141     7         0        1,865,820
+record-3.1      final   +0.281     0.000     +0.141     7         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -198,4 +199,8 @@ trials S0 to S3, the directed test's runs and the lead aims before it
 release commit de55726: SIGNOFF PASS for the four released configurations
 and SIGNOFF FAIL for the derivative, whose tree had 604 cells against 600;
 its row gives the derivative. record-3.0b is the derivative's sign-off
-with ``--record`` after the early leaves were delayed from 0.07 ns.
+with ``--record`` after the early leaves were delayed from 0.07 ns. It was
+stopped while its faults ran, before it wrote its figures; record-3.1 is
+``signoff run --record`` of the checks that give the derivative's figures
+(placement, routing, power, slack, exceptions, constrained and size) on
+the same layout, and wrote the derivative's rows of ``signoff.csv``.

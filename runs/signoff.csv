@@ -46,19 +46,19 @@ lfva_135_eco2,timed_endpoints,17019
 lfva_135_eco2,wire_length_um,2.28066e+06
 lfva_compact,bench_latency_cycles,9
 lfva_compact,bench_pixel_rate_mps,117.509
-lfva_compact,cell_area_um2,478755
+lfva_compact,cell_area_um2,478631
 lfva_compact,core_area_um2,1.86582e+06
 lfva_compact,die_area_um2,1.89613e+06
 lfva_compact,excepted_endpoints,10376
 lfva_compact,exceptions,9
-lfva_compact,hold_slack_ns,0.138737
+lfva_compact,hold_slack_ns,0.136482
 lfva_compact,max_delays_ns,8.51
 lfva_compact,period_ns,8.51
-lfva_compact,power_mw,31.5428
-lfva_compact,setup_slack_ns,0.185914
+lfva_compact,power_mw,31.5183
+lfva_compact,setup_slack_ns,0.247383
 lfva_compact,synth_cells,27514
 lfva_compact,timed_endpoints,17020
-lfva_compact,wire_length_um,2.18727e+06
+lfva_compact,wire_length_um,2.18498e+06
 lfva_eco1,bench_latency_cycles,9
 lfva_eco1,bench_pixel_rate_mps,117.509
 lfva_eco1,cell_area_um2,463998
