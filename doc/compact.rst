@@ -52,9 +52,9 @@ Synthesis              27,520 cells, 2,862 registers (release 2.1's 2,861
 
 ``eco/eco3.patch`` changes the strobe unit alone in the RTL: its release
 outputs to the writer are the values that its registers load at the next
-edge. In the bench it adds the test hold_back, run with framing and
-underrun, and takes out the scoreboard's allowance of one beat after a
-reader move. The released configurations build without it.
+edge. In the bench it adds the tests hold_back and hold_back_line, run
+with framing and underrun, and takes out the scoreboard's allowance of one
+beat after a reader move. The released configurations build without it.
 
 2 Outline
 =========

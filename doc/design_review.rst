@@ -481,12 +481,14 @@ H11   The grade's tree in the compact outline took  serious   Release 1.1's tree
 H12   The pins must keep release 1.2's order along  minor     None yet: with release 1.2's order the trees  Trials O1 to O6; open
       each edge; the pin placer chose a new one.              tried missed power, skew or the leads
                                                               (compact derivative, section 4).
-J1    A tcon_frame in cycle F with the writer       serious   The strobe unit gives the writer the release  +test=hold_back in the line
-      inside view line 1 leaves tile_ready high               values that its registers load at the next    framing,underrun,hold_back;
-      in F+1: one beat of view line 1 is taken                edge (ECO 3, eco/eco3.patch); the             fault compact_hold_back_lag
-      after the strobe, and a beat 0 so taken                 scoreboard's allowance of that beat is taken  (ECO 3 record, section 1)
-      overwrites a word of view line 0 that the               out.
-      next frame reads on panel lines 0 to 3.
+J1    A tcon_frame in cycle F with the writer       serious   The strobe unit gives the writer the release  +test=hold_back and
+      inside view line 1 leaves tile_ready high               values that its registers load at the next    hold_back_line in the line
+      in F+1: one beat of view line 1 is taken                edge (ECO 3, eco/eco3.patch); the             framing,underrun,hold_back,
+      after the strobe, and a beat 0 so taken                 scoreboard's allowance of that beat is taken  hold_back_line; fault
+      overwrites a word of view line 0 that the               out.                                          compact_hold_back_lag (ECO 3
+      next frame reads on panel lines 0 to 3. A                                                             record, section 1)
+      tcon_line that moves the reader on with the
+      writer three view lines ahead does the same.
 J2    The shift constraints held scan_en at 1, so   serious   scan_en is free in shift. Setup between the   Sign-off slack, constrained
       no mode timed scan_en's tree; freed, its                domains is timed as within one clock, hold    and exceptions on every
       delay against one clock reached the other               between them is left out as in func           configuration (ECO 3 record,

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 034bb04..b2575ed 100644
+index 034bb04..65779b4 100644
 --- a/design.json
 +++ b/design.json
 @@ -57,7 +57,7 @@
@@ -7,7 +7,7 @@ index 034bb04..b2575ed 100644
              "+test=registers",
              "+test=strobes",
 -            "+test=framing,underrun",
-+            "+test=framing,underrun,hold_back",
++            "+test=framing,underrun,hold_back,hold_back_line",
              "+test=gaps",
              "+test=lens",
              "+test=resets +seed=1",
@@ -179,7 +179,7 @@ index e759715..74df336 100644
        reader_line = v;
        for (int a = 0; a < WORDS; a++)
 diff --git a/tb/lfva_tb.sv b/tb/lfva_tb.sv
-index 929e528..ba2fd9a 100644
+index 929e528..b78080d 100644
 --- a/tb/lfva_tb.sv
 +++ b/tb/lfva_tb.sv
 @@ -233,12 +233,14 @@ module lfva_tb;
@@ -199,7 +199,7 @@ index 929e528..ba2fd9a 100644
      $finish;
    endtask
  
-@@ -2088,6 +2090,93 @@ module lfva_tb;
+@@ -2088,6 +2090,199 @@ module lfva_tb;
      expect_flags(4'b0011, "long line", 4'b0011);
    endtask
  
@@ -290,14 +290,121 @@ index 929e528..ba2fd9a 100644
 +    expect_flags(4'b0011, "hold-back after tcon_frame");
 +  endtask
 +
++  // ====================================================================
++  // Write-behind-read hold-back at a tcon_line
++  // ====================================================================
++
++  // The fetcher stalls after view line 0 while the reader runs through a
++  // frame of short panel lines, and resumes on view line 1 with the reader
++  // on view line 178. The writer is then three view lines ahead modulo 180,
++  // a frame behind, and is not held back. The tcon_line of panel line 716
++  // moves the reader to view line 179, two lines behind the writer, in the
++  // cycle of a third beat, so the beat after it would be beat 0 of a word.
++  task automatic test_hold_back_line();
++    settings_t s;
++    longint    base;
++    longint    taken;
++    longint    previous;
++    longint    held;
++    longint    underruns;
++    int        resume_at;
++    int        line_at;
++    int        word;
++    int        start;
++
++    bring_up(0);
++    s = kernel_settings(24'h02B5E3, 24'h0A61C7, 24'h2E4000);
++    commit_settings(s);
++
++    section("View line 0 stored, the fetcher stalls at view line 1");
++    base = beats_seen;
++    restart_core(0, WORDS);
++    wait_fetched(stream_start + LINE_BEATS);
++    idle(20);
++    check(beats_seen - base == LINE_BEATS && tile_ready === 1'b0,
++          $sformatf("%0d beats before the first tcon_frame, expected view line 0 alone", beats_seen - base));
++
++    section("Short panel lines 0 to 712, the reader on view line 178");
++    frame_and_line();
++    repeat (4 * 178)
++      line_strobe();
++    check(tile_ready === 1'b1, $sformatf("tile_ready is %b with the writer on view line 1 and the reader on view line 178",
++                                         tile_ready));
++
++    section("The fetcher resumes on view line 1");
++    tiles(1, 0, LINE_BEATS);
++    resume_at = cycle;
++    repeat (3)
++      line_strobe();
++
++    section("tcon_line to view line 179 with the writer inside view line 1");
++    wait_cycle(resume_at + 300);
++    previous = beats_seen;
++    next_cycle();
++    while (beats_seen != previous + 1 || (beats_seen - base + 1) % 3 != 0) begin
++      previous = beats_seen;
++      next_cycle();
++    end
++    line_at = cycle;
++    taken   = beats_seen - base;
++    word    = int'((taken + 1) / 3) - WORDS;
++    check(word > 2 && word < WORDS - 2, $sformatf("writer at word %0d of view line 1 at the tcon_line", word));
++    line_strobe();
++    check(tile_ready === 1'b0 && tile_valid === 1'b1,
++          $sformatf("tile_ready is %b (tile_valid %b) in cycle %0d, after the tcon_line of panel line 716 in cycle %0d",
++                    tile_ready, tile_valid, cycle, line_at));
++    idle(3);
++    check(beats_seen - base == taken + 1,
++          $sformatf("%0d beats accepted in cycles %0d to %0d, expected beat 2 of word %0d of view line 1 alone",
++                    beats_seen - base - taken, line_at, line_at + 3, word - 1));
++
++    // Nothing written for view line 179
++    section("View line 179 reads zeros beside the held writer");
++    held      = beats_seen;
++    underruns = underrun_reads;
++    pixels(8);
++    for (int y = 717; y < PANEL_HEIGHT; y++)
++      panel_line(8);
++    idle(LATENCY + 2);
++    check(underrun_reads - underruns == 8,
++          $sformatf("%0d underrun reads on panel lines 716 to 719, expected 8", underrun_reads - underruns));
++
++    // Word a of view line 1 waits for the read of word a on panel line 3
++    section("The new frame reads view line 0 behind the held writer");
++    underruns = underrun_reads;
++    frame();
++    idle(3);
++    for (int y = 0; y < 4; y++) begin
++      line_strobe();
++      pixels(4 * word);
++      if (y == 3)
++        check(beats_seen == held && tile_ready === 1'b0,
++              $sformatf("beat of word %0d of view line 1 accepted before its read on panel line 3 (%0d beats, tile_ready %b)",
++                        word, beats_seen - held, tile_ready));
++      start = cycle;
++      pixels(4);
++      expect_data(start, $sformatf("word %0d of view line 0 on panel line %0d", word, y));
++      if (y == 3)
++        check(beats_seen > held, $sformatf("no beat in the 9 cycles after panel line 3 read word %0d in cycle %0d", word,
++                                           start));
++      pixels(PANEL_WIDTH - 4 * word - 4);
++    end
++    idle(LATENCY + 2);
++    check(underrun_reads - underruns == 4 * word,
++          $sformatf("%0d underrun reads on panel lines 0 to 3, expected %0d for words 0 to %0d", underrun_reads - underruns,
++                    4 * word, word - 1));
++    expect_flags(4'b0011, "hold-back after tcon_line");
++  endtask
++
    // ====================================================================
    // Gaps between pixels and the capture register
    // ====================================================================
-@@ -3166,6 +3255,7 @@ module lfva_tb;
+@@ -3166,6 +3361,8 @@ module lfva_tb;
        "strobes":    test_strobes();
        "framing":    test_framing();
        "underrun":   test_underrun();
 +      "hold_back":  test_hold_back();
++      "hold_back_line": test_hold_back_line();
        "gaps":       test_gaps();
        "lens":       test_lens();
        "resets":     test_resets();

@@ -11,8 +11,9 @@ writer's ready after a strobe that tightens the write-behind-read limit
 (ECO 3), the timing of scan_en in the shift mode of every configuration,
 and the planned cell count of the locked limits (32,000 cells, so that
 sign-off's size check allows 48,000 synthesized cells). The runs are
-listed in the runs table as eco3-test, shift-trials, record-3.0 and
-signoff-3.0.
+named eco3-test, eco3-line-test, shift-trials, record-3.0, signoff-3.0,
+record-3.0b, record-3.1, signoff-3.1 and signoff-3.1b; those that laid
+out or signed off a layout are rows of the runs table.
 
 1 The ready after a strobe (eco3-test)
 ======================================
@@ -63,10 +64,60 @@ bench check (``--only design,bench`` on a scratch copy) failed on the line
 of the derivative's sign-off plants the old outputs in the derivative's
 copy and must turn its bench check to a failure in every sign-off run.
 
-Not run: TAPS = 3 and 5 (the bench takes no parameter), and the tcon_line
-case, in which the writer is three view lines ahead after the fetcher has
-fallen a frame behind; the mend covers it by the same outputs, but no
-directed test drives it.
+The tcon_line case (eco3-line-test). The same lag followed a tcon_line
+that moves the reader on while the writer is three view lines ahead
+modulo 180, which happens when the fetcher has fallen a frame behind.
+The directed test hold_back_line, added to the same bench line
+(``+test=framing,underrun,hold_back,hold_back_line``), stores view line
+0 and stalls the fetcher at view line 1, runs the reader through short
+panel lines 0 to 712 to view line 178, where tile_ready must be high (the
+writer is a frame behind and not held back), resumes the fetcher, and puts
+the tcon_line of panel line 716, which moves the reader to view line 179,
+in the cycle of a third beat, so that the beat in s+1 would be beat 0 of
+word w of view line 1 (s = 2739, w = 101 at seed 1). It checks
+tile_ready low in s+1 with tile_valid high, one beat in s to s+3, 8
+underrun reads on panel lines 716 to 719, no beat in the next frame until
+panel line 3 reads word w and a beat within 9 cycles after it, data from
+word w on panel lines 0 to 3, exactly 4w underrun reads there, STATUS
+0011, and every pixel against the reference model.
+
+==========================================  ===============================  ==========
+Run (simulator and Verilator alike)         First errors                     Verdict
+==========================================  ===============================  ==========
+release 2.2's RTL, seeds 1 to 5             tile_ready is 1 in cycle s+1     8 errors
+                                            (2740 at seed 1); a beat of
+                                            view line 1 accepted in s+1
+                                            with the reader on view line
+                                            179; 2 beats in s to s+3; word
+                                            101 of view line 0 gives zero
+                                            samples on panel lines 0 to 3;
+                                            408 underrun reads, 404
+                                            expected
+ECO 3's RTL, seeds 1 to 5                   none (412 underrun reads, 8 +    pass
+                                            4 x 101)
+ECO 3's RTL with compact_hold_back_lag      as on release 2.2's RTL          fail
+ECO 3's RTL, the test's whole bench line    none                             pass
+==========================================  ===============================  ==========
+
+A trace at seed 1 shows ECO 3 raising tile_ready again in cycle 8980, the
+cycle after the read of word 101 on panel line 3 (s+1 of that read, the
+earliest that the acceptance table allows), and release 2.2's RTL in
+8981. These runs used copies of the derivative's sources in a scratch
+build: release 2.2's copy was made with ECO 3's patch less its RTL part.
+The test was added after run signoff-3.1 had started, so signoff-3.1b
+signs off the derivative with it.
+
+Not run or not reached: TAPS = 3 and 5 (the bench takes no parameter);
+view lines other than the move from 178 to 179 in the tcon_line case;
+a tcon_line with the writer on v+2, which can't show the lag, since the
+writer can wait there only at beat (0, 0, 0). Weaknesses of the frozen
+bench seen on the way: the scoreboard counts the reader as parked from
+panel line 720 on, so in a long frame it takes every word as released,
+where specification section 3.5 holds the release state and the RTL
+follows it; the resume check allows 9 cycles, since the data check
+blocks that long, where the interface allows tile_ready low for at most 5;
+and the failure messages of the bench package give picoseconds under the
+unit "ns".
 
 2 scan_en in the shift mode (shift-trials)
 ==========================================
