@@ -256,7 +256,7 @@ its pattern through each.
 8 Comparison with release 1.2
 =============================
 
-The figures of the derivative are run record-3.0b's (sign-off, and the
+The figures of the derivative are run signoff-3.1b's (sign-off, and the
 project's checks on sign-off's parasitics), those of release 1.2 run
 signoff-2.2's and the README's. The lane stages of release 1.2 are the
 project's lane-slack check on the flow's extraction, since its sign-off

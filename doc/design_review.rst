@@ -49,7 +49,7 @@ are the cases that the compact derivative settles or leaves open, release 2.2's 
 at 117.5 MHz in a smaller outline (Adze-LFVA compact derivative, cited as
 compact derivative with its section, and its trial record, cited with its
 trials). Rows J1 to J3 are the cases that ECO 3 and the constraints settle
-for release 3.0, found after release 2.2 by working the interface's
+for release 3.1, found after release 2.2 by working the interface's
 acceptance rule, the shift mode and the limits against the released RTL
 and constraints (ECO 3's run record, cited with its section).
 

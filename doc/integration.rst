@@ -1156,7 +1156,7 @@ Scan chain of s_axi_aclk                      325 flops         326 flops
 Free spare cells                              650               638
 ============================================  ================  ================
 
-11 The compact derivative (release 3.0)
+11 The compact derivative (release 3.1)
 =======================================
 
 The compact derivative is release 2.2's function at the specification's
@@ -1164,12 +1164,12 @@ clocks (clk 8.51 ns, s_axi_aclk 17.02 ns, 40 ns in shift) in a smaller
 outline, for a chip that has no room for the frozen one. Its registers are
 release 2.2's exactly, the settings write lock and REV = 1 included
 (section 10.1), and it is built afresh from synthesis to GDS (Adze-LFVA
-compact derivative). The figures in this section come from run
-record-compact, ``signoff run signoff/lfva_compact.toml --record`` on the
-layout that ``make compact-final`` builds (final DEF md5 537433b2...), with
-the project's own checks and reports on that layout and sign-off's
-parasitics. Release 3.0 is not released until the clean run of ``make
-signoff`` passes (the README's status).
+compact derivative), with ECO 3's mend of the write-behind-read ready.
+The figures in this section come from
+run signoff-3.1b, ``signoff run signoff/lfva_compact.toml`` on the layout
+that ``make compact-final`` builds in a fresh clone of the release commit
+(final DEF md5 bef2ebd3...), with the project's own checks and reports on
+that layout and sign-off's parasitics.
 
 11.1 What differs from release 2.2
 ----------------------------------
@@ -1212,15 +1212,15 @@ the list Adze-LFVA compact derivative pin positions, which
 -------------------------------
 
 =========================================  =====================================
-Figure (run record-compact)                Compact derivative
+Figure (run signoff-3.1b)                  Compact derivative
 =========================================  =====================================
-clk insertion delay, slow / fast           1.540 / 0.651 ns (mean, registers)
-s_axi_aclk insertion delay, slow / fast    0.453 / 0.185 ns
-clk skew, slow / fast                      0.177 / 0.059 ns
-SRAM clock lead at slow, mean a macro      0.795 to 0.853 ns
-Hold into the macros, slow / fast          +0.411 / +0.144 ns
-Setup, func / shift at slow                +0.577 / +1.252 ns
-Hold, fast                                 +0.139 ns
+clk insertion delay, slow / fast           1.585 / 0.664 ns (mean, registers)
+s_axi_aclk insertion delay, slow / fast    0.460 / 0.187 ns
+clk skew, slow / fast                      0.157 / 0.080 ns
+SRAM clock lead at slow, mean a macro      0.789 to 0.826 ns
+Hold into the macros, slow / fast          +0.444 / +0.136 ns
+Setup, func / shift at slow                +0.247 / +0.954 ns
+Hold, fast                                 +0.136 ns
 Latency, tcon_pixel to tcon_valid          9 cycles, RTL and routed netlist, fill
                                            on and off
 Pixel rate, workload                       117.51 Mpixel/s
@@ -1233,16 +1233,16 @@ sign-off's slack, clocks and crossings items pass on them.
 -----------------
 
 =========================================  =====================================
-Figure (run record-compact)                Compact derivative
+Figure (run signoff-3.1b)                  Compact derivative
 =========================================  =====================================
-Workload power at typical (sign-off)       31.258 mW, 3.136 mW in the clock
+Workload power at typical (sign-off)       31.518 mW, 3.280 mW in the clock
                                            network (goals 31.6 and 3.4 mW)
-Project's estimate                         30.973 mW, 3.136 mW in the clock
+Project's estimate                         31.233 mW, 3.280 mW in the clock
                                            network
-Static IR drop (sign-off)                  3.79 mV (0.32%), every strap fed;
+Static IR drop (sign-off)                  1.96 mV (0.16%), every strap fed;
                                            0.655 mV in release 1.2, since the
                                            via stacks are two columns wide
-Chip straps every 200 um (estimate)        4.15 mV at worst
+Chip straps every 200 um (estimate)        2.30 mV at worst
 =========================================  =====================================
 
 11.4 Clone record

@@ -291,3 +291,73 @@ passed, and ECO 1's arrival check failed on release 1.2's listed miss as
 in every release run since release 1.2. The four released configurations'
 sign-offs and own steps ended at 06:26, 4.0 hours after the start; the
 derivative's own steps, on the layout that failed, ran on after it.
+
+5 The release runs (record-3.1, signoff-3.1, signoff-3.1b)
+==========================================================
+
+Run record-3.0b had been stopped before it wrote its figures, so run
+record-3.1 is ``signoff run signoff/lfva_compact.toml -j 4 --record --only
+placement,routing,power,slack,exceptions,constrained,size`` on the same
+layout in the development folder (commit c5f58ac). Every check run passed,
+and it wrote the derivative's rows of ``runs/signoff.csv`` (commit
+94da890):
+
+==================  ==================  ==================
+Figure              record-3.0          record-3.1
+==================  ==================  ==================
+Final DEF           84204334...         bef2ebd3...
+Setup, func, slow   +0.186 ns           +0.247 ns
+Hold, fast          +0.139 ns           +0.136 ns
+Power, typical      31.543 mW           31.518 mW
+Cell area           478,755 um2         478,631 um2
+Wire length         2,187,270 um        2,184,980 um
+==================  ==================  ==================
+
+Run signoff-3.1 is ``make signoff`` with the defaults in a fresh clone of
+commit c5f58ac under ``/work``, beside the locked files, with an empty
+build folder. It started at 07:07 UTC; the five builds took ten minutes
+and gave the final DEFs of run signoff-2.2 for the four released
+configurations byte for byte and bef2ebd3... for the derivative.
+
+======================================  ==============  ==============  ==========================
+Step                                    Lane            Ended (UTC)     Verdict
+======================================  ==============  ==============  ==========================
+Sign-off of lfva (release 1.1)          release         07:57           SIGNOFF PASS, 31 passed
+Sign-off of lfva_135 (the grade)        grade           08:37           SIGNOFF PASS, 32 passed
+Sign-off of lfva_135_eco2 (ECO 2)       compact         08:42           SIGNOFF PASS, 32 passed
+Sign-off of lfva_eco1 (ECO 1)           release         09:25           SIGNOFF PASS, 32 passed
+Sign-off of lfva_compact (release 3.1)  compact         09:53           SIGNOFF PASS, 31 passed,
+                                                                        faults 22 of 22
+Last own step                           grade, compact  11:09           every step passed but
+                                                                        eco1-checks
+======================================  ==============  ==============  ==========================
+
+The lock check passed in each of the five. ECO 1's arrival check failed on
+release 1.2's listed miss, as in every release run since release 1.2, so
+``make signoff`` ended with exit status 1 after 4.04 hours; every other own
+step of the five configurations passed. The derivative's figures equal
+record-3.1's: setup +0.247 ns func and +0.954 ns shift at slow, hold
++0.136 ns, power 31.518 mW with 3.280 mW in the clock network, IR drop
+1.96 mV, 117.51 Mpixel/s and 9 cycles; the fault tree_cells_extra_buffers
+now fails the tree-cell check as it must, on a clean layout of 600 tree
+cells.
+
+ECO 3's test of the tcon_line case (section 1) came in after signoff-3.1
+had started. It changes the derivative's bench alone; synthesis reads the
+RTL, so no layout stage restarts. Run signoff-3.1b built and signed off the
+derivative alone in a fresh clone of the release commit 9493b53 under
+``/work``: ``make compact-final`` (08:40 to 08:42 UTC, final DEF
+bef2ebd3...), ``signoff run signoff/lfva_compact.toml -j 5`` (SIGNOFF
+PASS at 09:54, 31 passed, the bench's 16 items with the line
+``framing,underrun,hold_back,hold_back_line``, mutants 30 of 30 and 19 of
+20, 22 of 22 faults, the record within 2% of ``runs/signoff.csv`` on 17
+figures), and the derivative's own steps (``make compact-checks
+compact-equivalence-final compact-reports compact-summary``), which all
+passed by 11:16: floorplan, clocks (clk skew 0.157 / 0.080 ns), SRAM
+leads (0.741 to 0.889 ns, hold into the macros +0.444 / +0.136 ns),
+capture (54.5 um), TopMetal2, lane slack, clones, latency with fill off
+and on (9 cycles on the RTL and the routed netlist), scan shift (8 chains,
+326 to 368 flops), four-state, spare cells (572 in 44 groups, 1.79%,
+at most 173.5 um from a site), 600 tree cells, the power estimate (31.233
+mW, 3.280 mW in the clock network) and the final netlist proved equal to
+the patched RTL. The two runs overlapped on the machine's 15 cores.

@@ -49,6 +49,8 @@ record-3.0      final   +0.235     0.000     +0.142     5         0        1,865
 signoff-3.0     final   +0.235     0.000     +0.142     5         0        1,865,820
 record-3.0b     final   +0.281     0.000     +0.141     7         0        1,865,820
 record-3.1      final   +0.281     0.000     +0.141     7         0        1,865,820
+signoff-3.1     final   +0.281     0.000     +0.141     7         0        1,865,820
+signoff-3.1b    final   +0.281     0.000     +0.141     7         0        1,865,820
 ==============  ======  =========  ========  =========  ========  =======  ============
 
 place-base is the placement that the clock tree work started from, timed
@@ -203,4 +205,9 @@ with ``--record`` after the early leaves were delayed from 0.07 ns. It was
 stopped while its faults ran, before it wrote its figures; record-3.1 is
 ``signoff run --record`` of the checks that give the derivative's figures
 (placement, routing, power, slack, exceptions, constrained and size) on
-the same layout, and wrote the derivative's rows of ``signoff.csv``.
+the same layout, and wrote the derivative's rows of ``signoff.csv``. signoff-3.1 is ``make
+signoff`` from a fresh clone of commit c5f58ac: SIGNOFF PASS for all five
+configurations; its row gives the derivative. signoff-3.1b is the
+derivative's clean build and sign-off alone in a fresh clone of the
+release commit 9493b53, whose bench adds ECO 3's test of the tcon_line
+case: SIGNOFF PASS, on the same final DEF.
